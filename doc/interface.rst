@@ -1,0 +1,411 @@
+Kauri-TRN interface
+===================
+
+Kauri-TRN takes camera frames and a map tile on its west pixel port, finds the
+strongest corner in each of 32 tiles of a camera frame, matches each corner's
+patch against the map through the predicted pose, and sends one 8-byte result a
+tile out of its east result port. The host sets the pose and configuration and
+reads status and monitor readings over SPI. This document gives what is seen at
+the chip's pins and registers, fully enough to verify the chip from.
+
+Pins
+----
+
+All signal pins are 1.2 V CMOS through the kit's I/O cells. Inputs are sampled
+inside the chip; outputs come from registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 10 64
+
+   * - Pin
+     - Dir
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     -
+     - Core clock, 120 MHz (8.333 ns). 25 MHz in scan shift.
+   * - ``rst_n``
+     - in
+     - async
+     - Chip reset, active low. Asserts asynchronously everywhere.
+   * - ``pix_clk``
+     - in
+     -
+     - Pixel clock forwarded by the camera, 100 MHz, asynchronous to ``clk``.
+   * - ``pix_data[7:0]``
+     - in
+     - ``pix_clk``
+     - Pixel value. Sampled on the falling edge of ``pix_clk``. Scan input
+       of chain k on ``pix_data[k]`` in scan shift.
+   * - ``pix_fv``
+     - in
+     - ``pix_clk``
+     - Frame valid.
+   * - ``pix_lv``
+     - in
+     - ``pix_clk``
+     - Line valid. A pixel is taken on each sampling edge with both
+       ``pix_fv`` and ``pix_lv`` high.
+   * - ``map_sel``
+     - in
+     - ``pix_clk``
+     - Sampled at the rise of ``pix_fv``. High marks a map frame.
+   * - ``res_data[7:0]``
+     - out
+     - ``res_clk``
+     - Result byte. Scan output of chain k on ``res_data[k]`` in scan shift.
+   * - ``res_valid``
+     - out
+     - ``res_clk``
+     - High for each result byte.
+   * - ``res_last``
+     - out
+     - ``res_clk``
+     - High with the eighth byte of a result.
+   * - ``res_clk``
+     - out
+     -
+     - Forwarded result clock, ``clk`` / 2 (60 MHz). The receiver samples on
+       its rising edge.
+   * - ``spi_sclk``
+     - in
+     -
+     - SPI clock, up to 20 MHz, mode 0 (idle low, data sampled on the rising
+       edge, changed on the falling edge).
+   * - ``spi_cs_n``
+     - in
+     - ``spi_sclk``
+     - SPI chip select, active low. It must stay high for at least 50 ns
+       between transactions.
+   * - ``spi_mosi``
+     - in
+     - ``spi_sclk``
+     - SPI data in, most significant bit first.
+   * - ``spi_miso``
+     - out
+     - ``spi_sclk``
+     - SPI data out, changed on the falling edge of ``spi_sclk``.
+   * - ``irq``
+     - out
+     - ``clk``
+     - Interrupt, active high, level: any bit set in both ``IRQ_STATUS`` and
+       ``IRQ_ENABLE``.
+   * - ``test_mode``
+     - in
+     - static
+     - 0 in use. 1 puts every clock domain on ``clk`` and holds every
+       asynchronous reset inactive, for scan.
+   * - ``scan_en``
+     - in
+     - ``clk``
+     - 0 in use. 1 shifts the scan chains and opens every clock gate.
+
+The south side carries the monitor's two AVDD and AVSS pads, and six core and
+six I/O supply pairs are spread over the four sides. The pad list in package
+order is written by the layout flow.
+
+Port timing
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Reference
+     - Min (ns)
+     - Max (ns)
+   * - ``pix_data``, ``pix_fv``, ``pix_lv``, ``map_sel`` input delay
+     - rising ``pix_clk`` at its pin
+     - 0.8
+     - 4.5
+   * - ``res_data``, ``res_valid``, ``res_last`` output delay
+     - rising ``res_clk`` at its pin
+     - -1.5
+     - 7.0
+   * - ``spi_mosi``, ``spi_cs_n`` input delay
+     - falling ``spi_sclk``
+     - 0
+     - 10
+   * - ``spi_miso`` output delay
+     - rising ``spi_sclk``
+     - 0
+     - 12
+
+Pixel port
+----------
+
+A frame starts with the rise of ``pix_fv`` and ends with its fall. ``map_sel``
+at the rise selects a map frame (1) or a camera frame (0). Within a frame, each
+line is a run of ``pix_lv`` high. Columns count from 0 at the rise of ``pix_lv``
+and rows from 0 at the rise of ``pix_fv``; a row ends with the fall of
+``pix_lv``. ``pix_fv`` must rise at least one ``pix_clk`` cycle before the first
+``pix_lv`` of the frame.
+
+A camera frame is 512 x 512 pixels and a map frame 128 x 128. Pixels beyond
+column 511 or row 511 of a camera frame, or beyond 127 of a map frame, are
+dropped and counted in ``DROP_COUNT``. A frame with fewer lines, or lines with
+fewer pixels, is accepted as it comes (see short frames below).
+
+A frame is accepted only while the matcher is idle, which is when no frame is
+open and every result of the last camera frame has left the result port. A
+frame that starts at any other time is discarded whole: ``ERRORS.discarded``
+is set, ``ERRORS.discard_count`` counts it, and ``IRQ_STATUS.frame_discarded``
+is set.
+
+Map frames write the map tile. Pixel (row y, column x) of a map frame becomes
+map pixel M[y][x]. The map is kept until it is overwritten by a later map
+frame; it is not cleared by any reset.
+
+Result port
+-----------
+
+Each accepted camera frame gives exactly 32 results, in tile order 0 to 31, once
+each band of four has been matched. A result is eight bytes on consecutive
+``res_clk`` cycles, byte 0 first, with ``res_valid`` high on each and ``res_last``
+high on byte 7. Between results ``res_valid`` is low for at least one cycle.
+Data, ``res_valid`` and ``res_last`` change a quarter period after each rising
+edge of ``res_clk`` and are stable at its next rising edge.
+
+The 64-bit result word, with byte 0 holding bits 7:0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 8:0
+     - ``col``
+     - Corner column c in the camera frame (0 when there is no corner)
+   * - 17:9
+     - ``row``
+     - Corner row r (0 when there is no corner)
+   * - 22:18
+     - ``tile``
+     - Tile index, band x 8 + column of tiles
+   * - 26:23
+     - ``dx``
+     - Column offset of the peak, two's complement, -4 to +4
+   * - 30:27
+     - ``dy``
+     - Row offset of the peak, two's complement, -4 to +4
+   * - 46:31
+     - ``score``
+     - Peak score, the square of the normalized correlation in units of
+       1/65,536, at most 65,535
+   * - 47
+     - ``no_corner``
+     - The tile has no corner above the threshold, or was not finished
+   * - 48
+     - ``outside_map``
+     - Some window sample fell outside the map and was clamped
+   * - 49
+     - ``low_score``
+     - A peak was found and its score is below ``SCORE_MIN``
+   * - 50
+     - ``edge_peak``
+     - The peak lies on the edge of the search range (dx or dy is -4 or +4)
+   * - 51
+     - ``flat_window``
+     - No offset was a candidate (window variance below the floor or
+       correlation not positive everywhere), or the template is flat
+   * - 52
+     - ``short_frame``
+     - The frame ended before the tile's band was complete
+   * - 55:53
+     - reserved
+     - 0
+   * - 63:56
+     - ``frame``
+     - Count of accepted camera frames since reset, modulo 256; the first
+       frame after reset carries 1
+
+A tile with ``no_corner`` has ``col``, ``row``, ``dx``, ``dy`` and ``score`` at 0
+and no other flag but ``short_frame``. A tile with ``flat_window`` has ``dx``,
+``dy`` and ``score`` at 0.
+
+Short and long frames
+~~~~~~~~~~~~~~~~~~~~~
+
+The fall of ``pix_fv`` always closes a frame. A band is complete when the line
+of its last row (127, 255, 383 or 511) has ended. Tiles of bands that were not
+complete are reported with ``no_corner`` and ``short_frame``, so 32 results still
+leave. Within a complete band, a tile whose corner window or patch reaches
+pixels that a short line never delivered gets a result whose values are not
+specified; its presence and position in the order are.
+
+SPI
+---
+
+A transaction is framed by ``spi_cs_n`` low and starts with a command byte: bit
+7 is 1 for a read and 0 for a write, and bits 6:0 are the register address.
+
+- Write: the command byte and 32 data bits, most significant first. The write
+  takes effect after the 40th rising edge. A write cut short by ``spi_cs_n``
+  rising is dropped.
+- Read: the command byte, 8 dummy bits (``spi_mosi`` ignored), then 32 data bits
+  on ``spi_miso``, most significant first. The first data bit is driven after
+  the 16th falling edge. ``spi_miso`` is 0 during the command and dummy bytes.
+
+Bits after the 40th in one transaction are ignored, and ``spi_miso`` is 0 after
+the data. A read returns the register's value as it was between the 8th and the
+16th rising edge; a read while the core is in reset returns zeros. Unused
+addresses read 0 and ignore writes.
+
+Registers
+---------
+
+All registers are 32 bits. Reset values are those after ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 8 14 52
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x4B54_LL01
+     - [31:16] 0x4B54, [15:8] LANES (number of correlator lanes), [7:0]
+       version 0x01
+   * - 0x01
+     - ``CONTROL``
+     - RW
+     - 0
+     - [0] ``matcher_reset``, [1] ``pixel_reset``, [2] ``monitor_enable``,
+       [3] ``monitor_select`` (0 temperature, 1 supply)
+   * - 0x02
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] ``busy`` (matcher not idle), [1] ``pose_pending``, [2] ``frame_open``,
+       [15:8] ``pose_sequence`` of the active pose, [23:16] ``frame`` count,
+       [28:24] ``results_sent`` of the current frame (0 to 31; 0 again after
+       the 32nd)
+   * - 0x03
+     - ``IRQ_STATUS``
+     - W1C
+     - 0
+     - [0] ``frame_done`` (32nd result sent), [1] ``frame_discarded``,
+       [2] ``monitor_done``, [3] ``pose_applied``
+   * - 0x04
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - same bits as ``IRQ_STATUS``
+   * - 0x05
+     - ``HARRIS_THRESHOLD``
+     - RW
+     - 0x0001_0000
+     - signed; a corner's response must exceed it
+   * - 0x06
+     - ``VAR_FLOOR``
+     - RW
+     - 0x0004_0000
+     - unsigned; window variance term ``vw`` below it is never a candidate
+   * - 0x07
+     - ``SCORE_MIN``
+     - RW
+     - 0x0000_4000
+     - [15:0]; a peak score below it sets ``low_score``
+   * - 0x08
+     - ``POSE_COMMIT``
+     - WO
+     - 
+     - any write commits the shadow pose; reads 0
+   * - 0x09
+     - ``ERRORS``
+     - W1C
+     - 0
+     - [0] ``discarded`` (sticky, write 1 to clear), [31:16]
+       ``discard_count`` (saturating, cleared with bit 0)
+   * - 0x0A
+     - ``DROP_COUNT``
+     - RO, write clears
+     - 0
+     - [15:0] dropped pixels, saturating at 0xFFFF
+   * - 0x0B
+     - ``MONITOR``
+     - RO
+     - 0
+     - [11:0] ``code``, [12] ``select`` of that code, [15] ``valid`` (a
+       conversion has completed since reset), [23:16] ``count`` of
+       completed conversions, modulo 256
+   * - 0x10 to 0x18
+     - ``POSE_H0`` to ``POSE_H8``
+     - RW
+     - see below
+     - shadow homography coefficients, signed
+
+Soft resets
+~~~~~~~~~~~
+
+``CONTROL.matcher_reset`` holds the matcher (every unit on ``clk`` behind the
+pixel FIFO, up to and including the result port) in reset while it is 1: open
+frames are dropped, queued landmarks and results are lost, the result port
+stops at once (``res_valid`` low from its next cycle), and the matcher becomes
+idle. Registers, the pose sets and the map are kept. ``CONTROL.pixel_reset``
+holds the pixel receiver in reset while it is 1. Either one makes the receiver
+drop the frame in progress and accept nothing until the next rise of
+``pix_fv`` after the bit is cleared. A frame dropped so by ``pixel_reset`` alone
+ends, for the matcher, as a short frame: the rest of its 32 results leave with
+``no_corner`` and ``short_frame``. A frame may start in the first ``pix_clk``
+cycle after the release.
+
+Pose
+----
+
+The host writes ``POSE_H0`` to ``POSE_H8`` (the shadow set) and then writes
+``POSE_COMMIT``. The commit copies the shadow set into a staged set and sets
+``STATUS.pose_pending``. When a camera frame is accepted, a pending staged set
+is copied into the active set, ``pose_pending`` clears, ``pose_sequence``
+increments and ``IRQ_STATUS.pose_applied`` is set. The whole frame is matched
+with the active set it started with. A commit in the same cycle as a frame's
+acceptance is staged for the next frame, while the set staged before it goes
+active now. Writes to the shadow set never reach a frame without a commit.
+
+The homography maps camera pixel (x, y) to map position X = (H0 x + H1 y + H2) /
+(H6 x + H7 y + H8), Y = (H3 x + H4 y + H5) / (H6 x + H7 y + H8). H0, H1, H2,
+H3, H4 and H5 are signed with 16 fractional bits; H6, H7 and H8 signed with 30
+fractional bits. The reset values map the camera frame onto the map tile at a
+quarter scale: H0 = H4 = 0x0000_4000, H8 = 0x4000_0000, the rest 0.
+
+Monitor
+-------
+
+With ``CONTROL.monitor_enable`` set, the chip converts continuously on the
+monitor, temperature or supply as ``CONTROL.monitor_select`` gives, one
+conversion about every 16 monitor clock cycles (2 us). Each completed conversion
+updates ``MONITOR`` and sets ``IRQ_STATUS.monitor_done``. Clearing
+``monitor_enable`` lets a conversion in progress complete and starts no more.
+
+Resets and traffic
+------------------
+
+- ``rst_n`` resets everything but the map and SRAM contents. An SPI transaction
+  in progress when ``rst_n`` falls is abandoned; the next one starts at the
+  next fall of ``spi_cs_n`` after ``rst_n`` has risen.
+- ``spi_cs_n`` high resets the SPI shift logic, so every transaction starts
+  clean.
+- A register write and a hardware update of the same register in one cycle:
+  the SPI write wins for RW fields; for W1C bits, a bit set by hardware in the
+  same cycle as its clearing write stays set.
+
+Ordering
+--------
+
+- A map frame and a camera frame are never processed at once: a frame is only
+  accepted while the matcher is idle.
+- Pose writes and commits can come at any time; the rule above decides which
+  frame a commit applies to.
+- Patch capture and the correlator share the template store; capture wins and
+  the correlator waits one cycle. The outcome does not change.
+- The correlator starts a landmark only once its window is complete and its
+  band's last row has been captured, so no template is read before it is
+  written.

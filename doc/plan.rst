@@ -1,0 +1,465 @@
+Kauri-TRN design plan
+=====================
+
+Kauri-TRN is a padded IHP SG13G2 chip that matches camera landmarks against an
+orthorectified map tile for a lander's navigation computer. A 512 x 512 camera
+frame streams in from the west. A Harris detector picks the strongest corner in
+each of 32 tiles and keeps its 16 x 16 patch. For each corner the warp engine
+resamples a 24 x 24 window of the 128 x 128 map through the predicted-pose
+homography, the correlator scores the patch against the window at 81 offsets,
+and the normalizer sends the best offset out of the east side as an 8-byte
+result. The pins, registers and result format are in the interface document;
+this plan gives the arithmetic, the units, the clocks and the floorplan.
+
+The chip is one flat level, ``kauri_trn``, with 60 pads, the core ``kauri_core``,
+twelve kit SRAMs and the analog monitor, a black box from the mixed-signal team.
+A partition boundary would cut the pixel capture window and the clock insertion
+budget in two for no gain in run time at 32,000 cells, so there is no
+hierarchy of hardened blocks and no flat timing across levels to check.
+
+Frame geometry
+--------------
+
+Tiles are 64 columns by 128 rows, eight across and four bands down, numbered
+band x 8 + tile column. A corner at row r and column c is accepted only where its
+patch (rows r-7 to r+8, columns c-7 to c+8) lies inside its own tile, which means
+r mod 128 in 7 to 119 and c mod 64 in 7 to 55. Patches of two tiles never share
+a column, and a band's templates are complete when its last row has passed.
+Ties in the corner response keep the first corner in raster order.
+
+The lowest legal corner is at row 503, whose patch ends on row 511, the last row
+of the frame.
+
+Arithmetic
+----------
+
+Every operation below is on integers. ``>>`` on a signed value is an arithmetic
+shift (rounding toward minus infinity), ``clamp(v, lo, hi)`` limits v to the
+range. The reference model in ``model/`` computes exactly this, and the RTL
+must match it bit for bit.
+
+Harris response
+~~~~~~~~~~~~~~~
+
+For a pixel p[y][x] of the current camera frame:
+
+.. code-block:: text
+
+   Ix = ((p[y-1][x+1] + 2 p[y][x+1] + p[y+1][x+1])
+       - (p[y-1][x-1] + 2 p[y][x-1] + p[y+1][x-1])) >> 3        -128 .. 127
+   Iy = ((p[y+1][x-1] + 2 p[y+1][x] + p[y+1][x+1])
+       - (p[y-1][x-1] + 2 p[y-1][x] + p[y-1][x+1])) >> 3
+
+   Sxx, Syy, Sxy = sums of Ix*Ix, Iy*Iy, Ix*Iy over the 5 x 5 points
+                   (y-2 .. y+2, x-2 .. x+2)
+
+   A = Sxx >> 4          0 .. 25,600
+   B = Syy >> 4
+   C = Sxy >> 4          signed
+   R = A*B - C*C - (((A+B)*(A+B)) >> 4)                       signed, 33 bits
+
+The response at (r, c) needs rows r-3 to r+3 and columns c-3 to c+3. The
+detector sees the stream with the centre three rows and three columns behind
+the incoming pixel.
+
+A corner (r, c) in a legal position (above) is a candidate if R is greater than
+``HARRIS_THRESHOLD`` (signed) and greater than the best response kept so far for
+its tile; the tile's best starts empty at each frame. The tile's final best is
+its corner. A tile with no candidate has no corner.
+
+Template
+~~~~~~~~
+
+The template of a tile with corner (r, c) is the 16 x 16 patch
+``T[j][i] = p[r-7+i][c-7+j]`` for column j and row i in 0 to 15. It is stored
+one column to an address of the template store, at tile x 16 + j, with byte i
+holding row i.
+
+Warp
+~~~~
+
+The window of a landmark with corner (r, c) covers camera pixels
+``x = c - 11 + u`` and ``y = r - 11 + v`` for window column u and row v in 0 to
+23, which is the patch grown by four pixels on every side. For each window pixel,
+with the active pose H0 to H8 (interface document, Pose):
+
+.. code-block:: text
+
+   NX = H0*x + H1*y + H2          16 fractional bits
+   NY = H3*x + H4*y + H5          16 fractional bits
+   D  = H6*x + H7*y + H8          30 fractional bits
+
+   valid = 2^29 <= D < 2^31                     (0.5 <= denominator < 2.0)
+   dn    = D >> 18                              2^11 .. 2^13 - 1
+   recip = floor(2^24 / dn)                     12 fractional bits of 1/D
+   XQ    = (clamp(NX, -2^27, 2^27 - 1) * recip) >> 24     4 fractional bits
+   YQ    = (clamp(NY, -2^27, 2^27 - 1) * recip) >> 24
+   XC    = clamp(XQ, 0, 2031)                   2031 = 126 x 16 + 15
+   YC    = clamp(YQ, 0, 2031)
+   X = XC >> 4,  fx = XC & 15,  Y = YC >> 4,  fy = YC & 15
+
+   top   = M[Y][X]   * (16 - fx) + M[Y][X+1]   * fx
+   bot   = M[Y+1][X] * (16 - fx) + M[Y+1][X+1] * fx
+   W[u][v] = (top * (16 - fy) + bot * fy + 128) >> 8
+
+When ``valid`` is false the sample is 0. The landmark's ``outside_map`` flag is
+set if any sample had ``valid`` false, XQ other than XC, or YQ other than YC.
+The products are exact: NX, NY and D are computed in 48 bits, so stepping them
+by H0, H1 (and H3, H4, H6, H7) from a start value gives the same numbers as the
+formula.
+
+Correlation
+~~~~~~~~~~~
+
+For each offset (dx, dy), both in -4 to +4, over j and i in 0 to 15:
+
+.. code-block:: text
+
+   C   = sum T[j][i] * W[j+dx+4][i+dy+4]         0 .. 2^24
+   Sw  = sum W[j+dx+4][i+dy+4]                   0 .. 65,280
+   Sww = sum W[j+dx+4][i+dy+4]^2                 0 .. 2^24
+   St  = sum T[j][i],  Stt = sum T[j][i]^2       once per landmark
+
+Offsets are produced and judged in the order dx = -4 to +4, and for each dx,
+dy = -4 to +4.
+
+Score and peak
+~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   num = 256*C - St*Sw                  signed, |num| < 2^33
+   vw  = 256*Sww - Sw*Sw                0 .. 2^32
+   vt  = 256*Stt - St*St
+   nr  = num >> 12,  vr = vw >> 12,  vtr = vt >> 12
+
+An offset is a candidate when num > 0, vw >= ``VAR_FLOOR`` and vr > 0. The peak
+starts empty. A candidate k replaces the peak p when the peak is empty or
+``nr_k^2 * vr_p > nr_p^2 * vr_k``; an equal one does not, so ties keep the first
+offset in the order above. This compares the squared normalized correlation
+without a division and never lets an anti-correlated or flat offset win.
+
+With a peak and vtr > 0, ``score = min(65535, floor((nr_p^2 << 16) / (vr_p * vtr)))``.
+With no peak, or with vtr = 0, the result has ``flat_window``, a score of 0 and
+offset (0, 0). ``low_score`` is set for a peak whose score is below
+``SCORE_MIN``, and ``edge_peak`` for a peak with dx or dy at -4 or +4.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Unit
+     - Clock
+     - Job
+   * - ``pixel_rx``
+     - pix_clk, clk
+     - capture on the falling edge of pix_clk, frame and line markers,
+       asynchronous FIFO into clk, row and column counting, frame acceptance
+   * - ``map_store``
+     - clk
+     - four 512x64 banks, map load writes, four reads a cycle for the warp
+   * - ``line_buffer``
+     - clk
+     - 16-row rolling buffer in four 512x32 two-port macros
+   * - ``harris``
+     - clk
+     - Sobel gradients, 5 x 5 sums, response, best corner per tile, band
+       records
+   * - ``patch_capture``
+     - clk
+     - writes the current best corner's 16 columns into the template store
+   * - ``template_store``
+     - clk
+     - two 512x64 macros, one 16-pixel column an address, capture writes win
+   * - ``landmark_queue``
+     - clk
+     - corner records of the frame, dispatch in tile order, short-frame
+       records, results due
+   * - ``warp``
+     - clk
+     - homography, reciprocal, bilinear sample, one sample a cycle
+   * - ``window_store``
+     - clk
+     - two 256x32 macros as ping-pong window buffers with their descriptors
+   * - ``correlator``
+     - clk
+     - LANES 8 x 8 multiply-accumulate lanes, cross and box sums per offset
+   * - ``normalizer``
+     - clk
+     - candidate test, peak, final division, result word
+   * - ``result_tx``
+     - clk, res_phase_clk
+     - result FIFO, byte stream, scan output muxes
+   * - ``spi_slave``
+     - spi_sclk, clk
+     - mode 0 shift register, request and acknowledge toggles into clk
+   * - ``regfile``
+     - clk
+     - registers, pose sets, interrupts, counters
+   * - ``monitor_ctl``
+     - mon_clk
+     - starts conversions, captures code and done
+   * - ``clock_reset``
+     - all
+     - reset synchronizers, dividers, test clock muxes
+
+``kauri_core`` instantiates each unit once, with the instance name ``u_`` and the
+unit's name, and ``kauri_trn`` holds the pads, ``kauri_core`` (``u_core``) and the
+monitor (``u_monitor``). Every SRAM macro is ``u_macro`` inside its wrapper:
+``u_map_store/u_bank_0`` to ``u_bank_3`` (bank = 2 x row parity + column parity),
+``u_line_buffer/u_lane_0`` to ``u_lane_3``, ``u_template_store/u_half_0`` (bytes 0
+to 7) and ``u_half_1`` (bytes 8 to 15), ``u_window_store/u_buffer_0`` and
+``u_buffer_1``. An SRAM wrapper registers the macro's read data with no logic in
+between, so a read issued in cycle t gives data in cycle t+2.
+
+Unit connections
+~~~~~~~~~~~~~~~~
+
+All signals are on clk unless marked. A pulse is high for one cycle. Every
+unit on clk has the asynchronous reset ``rst_n`` (``core_rst_n`` of
+``clock_reset``) and a synchronous ``clear`` input, the matcher soft reset, which
+the units of the matcher (all on clk but ``regfile``, ``spi_slave`` and
+``monitor_ctl``) obey as a reset.
+
+``pixel_rx`` to the core:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``frame_start``
+     - 1
+     - pulse, an accepted frame begins
+   * - ``frame_map``
+     - 1
+     - level, the open (or last) frame is a map frame
+   * - ``pixel_valid``
+     - 1
+     - a pixel of an accepted frame, inside 512 x 512 (camera) or
+       128 x 128 (map)
+   * - ``pixel_data``, ``pixel_row``, ``pixel_col``
+     - 8, 9, 9
+     - its value and position
+   * - ``line_end``, ``line_row``
+     - 1, 9
+     - pulse after the last pixel of a line of rows 0 to 511, and the row
+   * - ``frame_end``
+     - 1
+     - pulse, the accepted frame closed (fall of pix_fv, or an abort)
+   * - ``frame_abort``
+     - 1
+     - with ``frame_end``: the pixel receiver was reset in mid-frame
+   * - ``frame_discarded``
+     - 1
+     - pulse, a frame started while the matcher was busy and was dropped
+   * - ``pixel_dropped``
+     - 1
+     - pulse, one pixel beyond the frame size was dropped
+   * - ``matcher_idle`` (in)
+     - 1
+     - from ``landmark_queue``: no frame open and no result due
+
+Inside ``pixel_rx`` the pix_clk side writes one FIFO word for each pix_clk cycle
+that has a pixel or a marker: ``{sof, map, eol, eof, abort, pixel_valid, data}``.
+Markers and the pixel of one cycle share the word, so none is lost when they
+coincide. The pix_clk side writes from the first rise of ``pix_fv`` to its fall.
+Its soft reset (either soft reset, carried into pix_clk) writes one ``abort``
+word if a frame is open and then writes nothing until the next rise of
+``pix_fv`` after the reset is released. The FIFO pointers are reset only by
+``rst_n``, which reaches both sides at once. The clk side reads one word a cycle
+whenever the FIFO holds one, and discards words until a start of frame that it
+accepts.
+
+``map_store``: map writes come straight from ``pixel_valid`` with ``frame_map``;
+map pixel (y, x) is in bank ``{y[0], x[0]}`` at address ``{y[6:1], x[6:4]}``,
+byte ``x[3:1]``, written through the byte mask. The warp's read port takes
+``read_valid``, ``read_x[6:0]``, ``read_y[6:0]`` (the top-left pixel, 0 to 126)
+in cycle t and returns ``sample_valid`` and ``p00`` = M[y][x], ``p01`` =
+M[y][x+1], ``p10`` = M[y+1][x], ``p11`` = M[y+1][x+1] in cycle t+3, from
+registers.
+
+``line_buffer``: address c of lane group k holds column c of the rows whose row
+mod 16 is 4k to 4k+3, byte (row mod 4). For each camera pixel (R, c) it reads
+address c on port B and writes the pixel one cycle later on port A, so a read
+and a write never meet on one address. The read returns rows R-16 to R-1, and
+together with the live pixel (row R, delayed to match) it gives ``harris`` and
+``patch_capture`` the column of rows R-15 to R.
+
+``harris`` to ``landmark_queue``: after the line of a band's last row has ended
+and the band's templates are written, eight records in tile order:
+``corner_valid`` (pulse), ``corner_tile[4:0]``, ``corner_found``,
+``corner_row[8:0]``, ``corner_col[8:0]``. After the frame ends (``frame_end``)
+and any band completed by it has been sent, ``frame_closed`` (pulse).
+
+``patch_capture`` writes the template column of a tile's current best corner
+(r, c) while row r+8 streams, at columns c-7 to c+8: bytes 0 to 14 from the
+buffer rows r-7 to r+7 (lane (r-7+i) mod 16 for byte i) and byte 15 from the
+live pixel. A corner replaced later is captured again at its own row, so the
+final template is always the final corner's patch.
+
+``template_store`` read port (correlator): ``read_valid``, ``read_addr[8:0]`` in
+cycle t; ``read_grant`` in the same cycle is low when a capture write takes the
+port, and the correlator must repeat the read; granted data ``read_data[127:0]``
+arrives in cycle t+2.
+
+``landmark_queue`` to ``warp``: ``lm_valid``/``lm_ready`` handshake with
+``lm_tile[4:0]``, ``lm_found``, ``lm_row[8:0]``, ``lm_col[8:0]``, ``lm_short``,
+``lm_frame[7:0]``. Landmarks leave in tile order. When ``frame_closed`` comes,
+tiles of bands not reported are sent with ``lm_found`` = 0 and ``lm_short`` = 1.
+It counts ``result_sent`` pulses from ``result_tx``; a camera frame's results are
+due from its ``frame_start`` until the 32nd ``result_sent``. ``matcher_idle`` is
+no frame open and no result due.
+
+``warp`` to ``window_store`` (write side): ``fill_ready`` (a buffer is free),
+``fill_buffer``, ``write_valid``, ``write_addr[7:0]``, ``write_data[31:0]`` (window
+column u at addresses 6u to 6u+5, rows 4w to 4w+3 in bytes 0 to 3), then
+``fill_done`` (pulse) with the descriptor (tile, found, row, col, short, frame,
+outside). A landmark without a corner takes a buffer and is marked done at once,
+with nothing written.
+
+``window_store`` to ``correlator`` (read side): ``window_ready``, the oldest full
+buffer's descriptor, ``read_valid``, ``read_addr[7:0]`` in cycle t, data in t+2,
+and ``window_release`` (pulse) when the correlator is done with it. Buffers fill
+and drain in turn.
+
+``correlator`` to ``normalizer``: per landmark, ``stats_valid``/``stats_ready``
+records: the descriptor, ``first`` on the first record with the template sums
+``tsum[15:0]`` and ``tsq[23:0]``, ``dx[3:0]``, ``dy[3:0]``, ``cross[23:0]``,
+``wsum[15:0]``, ``wsq[23:0]``, and ``last`` on the 81st. A landmark without a
+corner gives one record with ``skip`` set and ``first`` and ``last`` high.
+
+``normalizer`` to ``result_tx``: ``result_valid``/``result_ready``,
+``result_word[63:0]``.
+
+``result_tx``: a four-word FIFO on clk, a byte serializer on clk that changes its
+byte on the clk edge where ``res_clk`` rises, and the port registers on
+``res_phase_clk``. ``result_sent`` (pulse) when a result's last byte is handed to
+the port registers, ``tx_empty`` when nothing is queued or in flight.
+
+``spi_slave`` to ``regfile``: ``request`` (pulse on clk after the
+synchronizer), ``request_write``, ``request_addr[6:0]``, ``request_data[31:0]``;
+``read_data[31:0]`` from ``regfile`` in the same cycle, held by ``spi_slave``
+for the SPI side.
+
+``regfile`` outputs: ``matcher_soft_reset``, ``pixel_soft_reset``, the active
+pose ``pose_h0`` to ``pose_h8``, ``harris_threshold``, ``var_floor``,
+``score_min``, ``monitor_enable``, ``monitor_select``, ``irq``. Inputs: the events
+above (``frame_start`` with ``frame_map``, ``frame_discarded``,
+``pixel_dropped``, ``result_sent``, ``frame_done``), ``matcher_idle``, frame
+open, the frame count and the monitor's ``monitor_code``, ``monitor_code_select``,
+``monitor_done`` (pulse on clk per completed conversion).
+
+``monitor_ctl`` runs on the falling edge of ``mon_clk``: it raises the monitor's
+START for one monitor cycle, waits for DONE low and then high, and captures
+CODE. Its results and done count reach the clk side as registers that are
+stable for a whole monitor cycle, since mon_clk is derived from clk.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period (ns)
+     - Notes
+   * - clk
+     - pad, north
+     - 8.333
+     - core, SRAMs, every unit's main logic
+   * - pix_clk
+     - pad, west
+     - 10.0
+     - asynchronous, forwarded by the camera
+   * - spi_sclk
+     - pad, north
+     - 50.0
+     - asynchronous, mode 0
+   * - res_clk
+     - clk / 2 on its rising edge
+     - 16.667
+     - forwarded on the res_clk pad
+   * - res_phase_clk
+     - the res_clk divider sampled on clk's falling edge
+     - 16.667
+     - rises a quarter period after res_clk, clocks the result port registers
+   * - mon_clk
+     - clk / 8
+     - 66.667
+     - the monitor's clock pin, taken after the divider through the test mux
+
+``res_phase_clk`` is the ``res_clk`` divider sampled on the falling edge of clk,
+not a second divider, so it always rises a quarter period after ``res_clk``
+whatever the reset timing. Two free-running toggles could come out of reset in
+the wrong phase, and timing analysis would not see it.
+
+``rst_n`` asserts asynchronously everywhere and is released through a
+synchronizer in clk and in pix_clk; the result and monitor domains release from
+the core reset through their own synchronizers. The SPI shift logic has no
+synchronizer, since spi_sclk is idle while spi_cs_n is high. It is held in reset
+while spi_cs_n is high, and after a chip reset until spi_cs_n has been seen high
+by clk, so the first transaction after reset starts at a clean chip-select edge.
+
+In ``shift`` mode test_mode is 1 and clk runs at 25 MHz; the test clock muxes
+put the pix_clk, spi_sclk, res_phase_clk and mon_clk domains on clk, scan_en
+opens every clock gate, and test_mode holds every asynchronous reset inactive.
+Eight scan chains enter on ``pix_data[k]`` and leave on ``res_data[k]`` through
+the muxes in ``result_tx``.
+
+Crossings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Scheme
+   * - pix_clk FIFO write pointer (Gray, 5 bits)
+     - clk
+     - two-stage synchronizer, bounded at 8.0 ns
+   * - clk FIFO read pointer (Gray, 5 bits)
+     - pix_clk
+     - two-stage synchronizer, bounded at 8.0 ns
+   * - FIFO words (16 x 14 bits, pix_clk)
+     - clk
+     - held data, read behind the synchronized write pointer
+   * - SPI request toggle, with held command, address and data
+     - clk
+     - synchronizer and held data
+   * - SPI acknowledge toggle, with held read data (clk)
+     - spi_sclk
+     - synchronizer and held data
+   * - soft resets (clk)
+     - pix_clk
+     - synchronizer
+   * - spi_cs_n
+     - clk
+     - synchronizer
+   * - rst_n
+     - clk, pix_clk
+     - reset synchronizers
+
+Latency and throughput
+----------------------
+
+A landmark takes 20,736 / LANES correlator cycles plus about 60 of overhead, and
+the warp of the next landmark overlaps it. The last band's corners are final at
+row 503 + 3, but the correlator waits until the band's last row has been
+captured, so after the frame's last pixel the eight landmarks of band 3 take the
+first warp (about 600 cycles), eight correlations and the result drain: about
+11,500 cycles at 16 lanes, against the specification's 17,000.
+
+Verification
+------------
+
+The reference model (``model/``) computes results from a map and a frame
+exactly as above. The test images are generated from it into ``tests/cases/``.
+The self-checking testbench in ``tb/`` drives the chip's pins and compares every
+result with the model's.

@@ -1,0 +1,43 @@
+// 512x64 single-port SRAM with its read data registered at the macro
+module sram_1p_512x64 (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        enable,
+    input  wire        write,
+    input  wire [8:0]  addr,
+    input  wire [63:0] wdata,
+    input  wire [63:0] wmask,
+    output reg  [63:0] rdata
+);
+
+    wire [63:0] macro_dout;
+
+    RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (enable),
+        .A_WEN       (write),
+        .A_REN       (~write),
+        .A_ADDR      (addr),
+        .A_DIN       (wdata),
+        .A_DLY       (1'b1),
+        .A_DOUT      (macro_dout),
+        .A_BM        (wmask),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR (9'd0),
+        .A_BIST_DIN  (64'd0),
+        .A_BIST_BM   (64'd0)
+    );
+
+    // Read data goes straight into this register, with no logic before it
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            rdata <= 64'd0;
+        else
+            rdata <= macro_dout;
+    end
+
+endmodule
