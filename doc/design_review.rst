@@ -1,0 +1,158 @@
+Plan review
+===========
+
+The plan was reviewed before design work by engineers who had no part in it
+and were given only the requirements and the plan. They worked concrete cases
+through it and reported each fault with its failing case. The table keeps each
+fault, its severity, the change made and the test or run that covers it. A
+second reading of the plan added the last three rows.
+
+Tests are runs of the chip testbench (``+test=NAME``); runs are flow or
+sign-off steps recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - Pose torn across a frame start: pix_fv rises after two of the four or
+       more pose writes, and the whole frame is warped with a half-new pose and
+       no flag.
+     - serious
+     - Shadow, staged and active pose sets; a commit stages the shadow set,
+       an accepted frame start copies only a pending staged set, a commit in
+       the copy cycle applies to the next frame; pose sequence in STATUS.
+     - collisions (pose writes straddling a frame start, commit in the
+       frame-start cycle)
+   * - 2
+     - Patch column one row high: at row r+8 the buffer holds rows r-8 to
+       r+7, not the patch rows r-7 to r+8; capturing at r+9 fails for a
+       corner at row 503.
+     - serious
+     - The column is 15 buffer rows (r-7 to r+7) plus the live pixel (r+8),
+       rotated so that byte 0 is row r-7.
+     - workload and edges (templates behind every result compared with the
+       model, corner at row 503 in tile 24)
+   * - 3
+     - A reset synchronizer on spi_sclk sees no edges while spi_cs_n is high,
+       so the first transaction after reset loses two command bits and can
+       turn a read into a write.
+     - serious
+     - No synchronizer on spi_sclk; the shift logic is reset while spi_cs_n
+       is high, and after a chip reset until spi_cs_n has been seen high.
+     - resets (transaction straight after rst_n rises, after a cs_n high
+       period, rst_n released mid-transaction)
+   * - 4
+     - A pixel receiver soft reset zeroed the write pointer while the read
+       side stayed, so stale entries were replayed with their markers; a
+       matcher reset left the receiver writing into a FIFO whose reader was
+       in reset.
+     - serious
+     - FIFO pointers reset only by rst_n; both soft resets reach pix_clk and
+       stop writes until the next pix_fv rise; markers travel in the FIFO
+       words; the clk side discards until a new start of frame.
+     - resets (each soft reset with the FIFO not empty in mid-frame, a frame
+       in the first cycle after release)
+   * - 5
+     - A flat sub-window (variance 0) ties every later candidate at 0 = 0,
+       wins and divides by zero; squaring the correlation lets an
+       anti-correlated offset win.
+     - serious
+     - Offsets below a variance floor or with a correlation of zero or less
+       are never candidates; signed cross-multiplied comparison; the peak
+       starts empty; no candidate gives flat_window and score 0.
+     - edges (flat region at (-4, -4) with the true match at (0, 0), an
+       anti-correlated window)
+   * - 6
+     - A frame that ends after row 300 never finishes bands 2 and 3, so 16
+       results stay due and every later frame is discarded; a 520-pixel line
+       wraps the column counter and overwrites columns 0 to 7.
+     - serious
+     - The fall of pix_fv always closes the frame; unfinished tiles report
+       no_corner and short_frame; counters saturate at 511 and extra pixels
+       are dropped and counted.
+     - short, long (each followed by a normal frame)
+   * - 7
+     - Template and window macros turned by 90 degrees put their Metal4
+       supply bars parallel to the Metal5 straps, so four SRAMs get no via.
+     - serious
+     - Every SRAM unrotated (R0 or MX); the floorplan redrawn.
+     - sign-off macros and grid checks; the floorplan check (macro
+       orientation, supply vias)
+   * - 8
+     - Result registers on clk's falling edge pair with the res_clk edge at
+       -3.3 ns, and a two-cycle multicycle checks 8.3 ns optimistically;
+       monitor inputs from clk flops miss hold against the late mon_clk.
+     - serious
+     - Result registers on res_phase_clk; monitor inputs launched and outputs
+       captured on mon_clk's falling edge; no multicycle on these ports.
+     - sign-off timing in func at slow and fast
+   * - 9
+     - The pixel pads' falling delay equals the clock pad's, so a small
+       capture tree fails setup by 0.09 ns.
+     - serious
+     - A deliberate delay of about 2 ns in the capture clock, sampling near
+       the middle of the window; equal 0.5 ns board transitions.
+     - sign-off timing of the pixel inputs at slow and fast; insertion delay
+       measurement
+   * - 10
+     - Harris and patch capture need 0.197 mm2 in a 0.192 mm2 channel; the
+       map group is 532.7 um tall; twelve pixel pads face 767 um of free
+       west edge.
+     - serious
+     - 280 um line buffer channel, a macro-free pixel strip along the west
+       edge, coordinates recomputed from the macro sizes.
+     - placement density and global route overflow at the first placed
+       floorplan
+   * - 11
+     - The monitor supply sized by current alone gives 8.8 ohm, 26.5 mV on
+       AVDD; the analog pad's padres pin adds 587 ohm.
+     - minor
+     - At most about 3 ohm a rail: 60 cuts on each of Via2 to Via4 and 10 on
+       TopVia1 at each pad, straps of 10 um or more, the pad pin only.
+     - sign-off drop on AVDD and AVSS; the strap current-density check
+   * - 12
+     - Cell and latency arithmetic: 14,904 cycles at 12 lanes, the
+       correlator's box sums left out of its cell count.
+     - minor
+     - Arithmetic corrected; LANES set from the first synthesis among its
+       legal values.
+     - workload (latency and throughput figures at the LANES chosen)
+   * - 13
+     - The falling edge through the clock pad takes 0.68 to 1.18 ns, not the
+       rising edge's 0.13 ns, which the falling-edge divider sees.
+     - minor
+     - A stated 0.5 ns board transition on every input, insertion estimated
+       for both edges.
+     - insertion delay measurement at slow, both edges
+   * - 14
+     - Two toggles for res_clk and res_phase_clk, both reset to 0, come out
+       of reset with res_phase_clk rising 4.17 ns before res_clk; timing
+       analysis and an RTL bench sampling on res_clk both pass.
+     - serious
+     - res_phase_clk is the res_clk divider sampled on clk's falling edge,
+       so its phase is fixed by construction.
+     - workload (bench samples on the forwarded res_clk); netlist
+       simulation of the phase
+   * - 15
+     - A corner at row 503 of tile 24 is final at row 506 and its window is
+       full by row 509, but its patch is captured only in row 511; a
+       correlator starting on a full window reads an old template.
+     - serious
+     - A band's landmarks are dispatched only after the line of its last
+       row has ended and its captures are written.
+     - edges (corner at row 503 in tile 24)
+   * - 16
+     - A pixel receiver reset at row 300 writes nothing more, so the matcher
+       keeps its frame open with 16 results due and discards every later
+       frame.
+     - serious
+     - The receiver writes one abort marker before stopping; the matcher
+       closes the frame and sends the remaining results with no_corner and
+       short_frame.
+     - resets (pixel_reset in mid-frame)
