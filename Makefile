@@ -5,7 +5,6 @@ BUILD       := build
 OUT         := $(BUILD)/$(DESIGN)
 STAMPS      := $(BUILD)/stamps
 THREADS     ?= 8
-LANES       ?= 16
 PLATFORM    := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 RTL_FILES   := $(sort $(wildcard rtl/*.v))

@@ -381,7 +381,7 @@ Monitor
 
 With ``CONTROL.monitor_enable`` set, the chip converts continuously on the
 monitor, temperature or supply as ``CONTROL.monitor_select`` gives, one
-conversion about every 16 monitor clock cycles (2 us). Each completed conversion
+conversion every 14 monitor clock cycles (933 ns). Each completed conversion
 updates ``MONITOR`` and sets ``IRQ_STATUS.monitor_done``. Clearing
 ``monitor_enable`` lets a conversion in progress complete and starts no more.
 
