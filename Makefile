@@ -1,17 +1,18 @@
 # Kauri-TRN build: RTL checks, synthesis, layout, hand-off views and sign-off
 
+export PDK_ROOT ?= /opt/pdk
+
 DESIGN      := kauri_trn
 BUILD       := build
 OUT         := $(BUILD)/$(DESIGN)
 STAMPS      := $(BUILD)/stamps
 THREADS     ?= 8
+LANES       := $(shell sed -n 's/.*parameter LANES *= *\([0-9]*\).*/\1/p' rtl/kauri_trn.v)
 PLATFORM    := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 RTL_FILES   := $(sort $(wildcard rtl/*.v))
 SDC_FILES   := constraints/func.sdc constraints/shift.sdc
 VIEW_FILES  := $(sort $(wildcard views/*))
-
-export PDK_ROOT ?= /opt/pdk
 
 .PHONY: all test lint bench synth floorplan place cts route gds views signoff clean FORCE
 

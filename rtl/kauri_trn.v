@@ -1,5 +1,7 @@
 // Kauri-TRN chip top: pad ring, matcher core and analog monitor
-module kauri_trn (
+module kauri_trn #(
+    parameter LANES = 12
+) (
     input  wire       clk,
     input  wire       rst_n,
     input  wire       pix_clk,
@@ -117,7 +119,9 @@ module kauri_trn (
     (* keep *) sg13g2_IOPadAnalog u_pad_avdd_1 ();
     (* keep *) sg13g2_IOPadAnalog u_pad_avss_1 ();
 
-    kauri_core u_core (
+    kauri_core #(
+        .LANES (LANES)
+    ) u_core (
         .clk        (core_clk),
         .rst_n      (core_rst_n),
         .pix_clk    (core_pix_clk),

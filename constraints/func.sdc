@@ -1,0 +1,105 @@
+# Kauri-TRN functional mode
+
+set clk_period 8.333
+set pix_period 10.0
+set spi_period 50.0
+
+# Mode
+# Functional mode holds the test muxes on their functional clocks and leaves scan and clock gates to the logic
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Core clock
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 0.25 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# Result clocks
+create_generated_clock -name res_clk -source [get_ports clk] -edges {1 3 5} [get_ports res_clk]
+set_clock_uncertainty -setup 0.50 [get_clocks res_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks res_clk]
+
+# The divider sampled on the falling edge of clk, taken at the test mux, so that the tree builder sees a gate and not the register
+create_generated_clock -name res_phase_clk -source [get_ports clk] -edges {2 4 6} [get_pins u_core.u_clock_reset.u_res_phase_mux.u_cell/X]
+set_clock_uncertainty -setup 0.50 [get_clocks res_phase_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks res_phase_clk]
+
+# Monitor clock
+# clk divided by 8, taken at the test mux after the divider for the same reason as res_phase_clk
+create_generated_clock -name mon_clk -source [get_ports clk] -divide_by 8 [get_pins u_core.u_clock_reset.u_mon_clk_mux.u_cell/X]
+set_clock_uncertainty -setup 2.00 [get_clocks mon_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks mon_clk]
+
+# Pixel clock
+create_clock -name pix_clk -period $pix_period [get_ports pix_clk]
+set_clock_uncertainty -setup 0.30 [get_clocks pix_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks pix_clk]
+
+# SPI clock
+create_clock -name spi_sclk -period $spi_period [get_ports spi_sclk]
+set_clock_uncertainty -setup 1.50 [get_clocks spi_sclk]
+set_clock_uncertainty -hold 0.05 [get_clocks spi_sclk]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The kit's analog pads have one timing view for all corners, so they take the derate of a typical-only view
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sg13g2_IOPadAnalog]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sg13g2_IOPadAnalog]
+
+# Board
+# Every port has a pad, so port delays count from the clock at its pin and take no reference pin
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 5.0 [all_outputs]
+set_max_fanout 8 [current_design]
+
+# Pixel port
+set pixel_inputs [get_ports {pix_data[*] pix_fv pix_lv map_sel}]
+set_input_delay -clock pix_clk -max 4.5 $pixel_inputs
+set_input_delay -clock pix_clk -min 0.8 $pixel_inputs
+
+# Result port
+set result_outputs [get_ports {res_data[*] res_valid res_last}]
+set_output_delay -clock res_clk -max 7.0 $result_outputs
+set_output_delay -clock res_clk -min -1.5 $result_outputs
+
+# SPI port, inputs against the falling edge of spi_sclk
+set spi_inputs [get_ports {spi_mosi spi_cs_n}]
+set_input_delay -clock spi_sclk -clock_fall -max 10.0 $spi_inputs
+set_input_delay -clock spi_sclk -clock_fall -min 0.0 $spi_inputs
+set_output_delay -clock spi_sclk -max 12.0 [get_ports spi_miso]
+set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
+
+# Reset and interrupt
+set_input_delay -clock clk -max [expr {0.3 * $clk_period}] [get_ports rst_n]
+set_input_delay -clock clk -min 0.0 [get_ports rst_n]
+set_output_delay -clock clk -max [expr {0.3 * $clk_period}] [get_ports irq]
+set_output_delay -clock clk -min 0.0 [get_ports irq]
+
+# Pixel FIFO and soft resets
+# Every path between pix_clk and clk ends in a synchronizer (Gray pointers, soft resets, the chip reset)
+# or in a FIFO word that is read behind the synchronized write pointer, so each is bounded by the core
+# period with hold dropped. The Gray pointers are held to 8.0 ns, so that a pointer settles inside one
+# core cycle.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pix_clk]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_pins {u_core.u_pixel_rx.*_pointer_sync.stage1*/D}]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_pins {u_core.u_pixel_rx.*_pointer_sync.stage1*/D}]
+set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pix_clk]
+
+# SPI handshake
+# The request and acknowledge toggles cross in synchronizers, and the command and read data beside them
+# are held until the toggle has been seen. The core reset and spi_armed reach registers on spi_sclk
+# through their asynchronous resets. Each path is bounded by the core period, with hold dropped.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks spi_sclk]
+set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sclk]
+
+# spi_cs_n also enters the chip-select synchronizer on clk. A bound from a port counts its external
+# delay on spi_sclk too, so this one is that delay plus one core period.
+set_max_delay [expr {10.0 + $clk_period}] -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks clk]
