@@ -1,0 +1,38 @@
+# Synthesis with gatesyn and the equivalence check with eqcheck
+
+SYNTH_NETLIST := $(OUT)/1_synth.v
+SYNTH_THREADS := $(shell t=$(THREADS); echo $$(( t < 8 ? t : 8 )))
+KIT_IO_LIB    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+SYNTH_IO_LIB  := $(OUT)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+
+.PHONY: equiv
+
+synth: $(SYNTH_NETLIST)
+
+# LANES changes the netlist but no file
+$(STAMPS)/lanes: FORCE
+	@mkdir -p $(@D)
+	@echo $(LANES) | cmp -s - $@ || echo $(LANES) > $@
+
+# The kit's analog pad gives its pad-to-pad arc as 1000 ns into 500 pF, which synthesis refuses.
+# Synthesis reads a copy of the pad library without that arc.
+$(SYNTH_IO_LIB): $(KIT_IO_LIB) tools/synth.mk
+	@mkdir -p $(@D)
+	awk '/cell \(sg13g2_IOPadAnalog\)/ { analog = 1 } \
+	     analog && /timing \(\)/ { skip = 1 } \
+	     skip { depth += gsub(/[{]/, "{") - gsub(/[}]/, "}"); if (depth == 0) { skip = 0; analog = 0 }; next } \
+	     { print }' $< > $@
+
+$(SYNTH_NETLIST): $(STAMPS)/rtl.sha $(STAMPS)/sdc.sha $(STAMPS)/views.sha $(STAMPS)/lanes $(SYNTH_IO_LIB) tools/synth.tcl
+	@mkdir -p $(OUT)/reports $(OUT)/logs
+	rm -rf $(OUT)/synth_hints
+	gatesyn tools/synth.tcl $(OUT) $(LANES) $(SYNTH_THREADS) $(SYNTH_IO_LIB) constraints/func.sdc $(RTL_FILES) \
+	    > $(OUT)/logs/1_synth.log 2>&1 || { tail -n 20 $(OUT)/logs/1_synth.log; exit 1; }
+	@grep -h "FLOW-040" $(OUT)/logs/1_synth.log || true
+	@cat $(OUT)/reports/synth_counts.rpt
+
+# Equivalence of a netlist with the RTL: make equiv NETLIST=...
+NETLIST ?= $(OUT)/3_place.v
+
+equiv: $(NETLIST)
+	tools/eqcheck/run.sh $(NETLIST) $(OUT)/equiv $(LANES) $(SYNTH_THREADS) $(OUT)/synth_hints $(RTL_FILES)
