@@ -103,3 +103,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sclk]
 # spi_cs_n also enters the chip-select synchronizer on clk. A bound from a port counts its external
 # delay on spi_sclk too, so this one is that delay plus one core period.
 set_max_delay [expr {10.0 + $clk_period}] -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks clk]
+
+# Scan data inputs
+# scan_en is 0 here, so no scan flop selects its SCD input; the chains only shift in scan shift mode,
+# where every domain runs on clk. The kit's setup arcs on SCD hold whatever the case analysis says,
+# so the chains' links, some of which join flops of different clocks, are cut here.
+set_false_path -to [get_pins -quiet */SCD]

@@ -1,0 +1,95 @@
+# Kauri-TRN layout settings, by stage
+
+# Kit
+# Technology, cells, pads and the 512x64 SRAM come from the platform, as sign-off reads them
+set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set ::env(TECH_LEF) $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
+set ::env(SC_LEF) $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+set ::env(ADDITIONAL_LEFS) [list \
+    $::env(PLATFORM_DIR)/lef/sg13g2_io.lef \
+    $::env(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+    $::env(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+    $kit_dir/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+    $kit_dir/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef]
+set ::env(SLOW_LIB_FILES) [list \
+    $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit_dir/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+    $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+    $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+    $kit_dir/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib]
+set ::env(PLACE_SITE) CoreSite
+set ::env(DONT_USE_CELLS) {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Floorplan
+# The core outline is the one number to change when the cell area moves.
+set core_width 2300.0
+set core_height 1920.0
+set core_space 35.0
+set ::env(IO_LENGTH) 180
+set ::env(IO_BONDPAD_SIZE) 70
+set ::env(IO_SEALRING_OFFSET) 70
+set target_utilization 53.0
+
+# Routing layers
+set ::env(MIN_ROUTING_LAYER) Metal1
+set ::env(MAX_ROUTING_LAYER) Metal5
+
+# Pad ring, in package order: west and east south to north, north and south west to east
+set ::env(IO_BONDPAD_NAME) bondpad_70x70
+set ::env(IO_CORNER_CELL) sg13g2_Corner
+set ::env(IO_FILLER_CELLS) {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+set ::env(IO_WEST_PINS) {
+    u_pad_vss_w u_pad_iovss_w
+    u_pad_pix_data_0 u_pad_pix_data_1 u_pad_pix_data_2 u_pad_pix_data_3
+    u_pad_pix_fv u_pad_pix_clk u_pad_pix_lv
+    u_pad_pix_data_4 u_pad_pix_data_5 u_pad_pix_data_6 u_pad_pix_data_7
+    u_pad_map_sel u_pad_iovdd_w u_pad_vdd_w
+}
+set ::env(IO_EAST_PINS) {
+    u_pad_iovss_e0 u_pad_iovdd_e0 u_pad_vss_e
+    u_pad_res_data_0 u_pad_res_data_1 u_pad_res_data_2 u_pad_res_data_3
+    u_pad_res_valid u_pad_res_clk u_pad_res_last
+    u_pad_res_data_4 u_pad_res_data_5 u_pad_res_data_6 u_pad_res_data_7
+    u_pad_vdd_e u_pad_iovdd_e1 u_pad_iovss_e1
+}
+set ::env(IO_NORTH_PINS) {
+    u_pad_vdd_n0 u_pad_vss_n0 u_pad_iovdd_n u_pad_iovss_n
+    u_pad_test_mode u_pad_scan_en u_pad_rst_n u_pad_clk
+    u_pad_spi_sclk u_pad_spi_cs_n u_pad_spi_mosi u_pad_spi_miso u_pad_irq
+    u_pad_vdd_n1 u_pad_vss_n1
+}
+set ::env(IO_SOUTH_PINS) {
+    u_pad_vss_s0 u_pad_vdd_s0 u_pad_iovss_s0 u_pad_iovdd_s0
+    u_pad_vdd_s1 u_pad_vss_s1 u_pad_iovdd_s1 u_pad_iovss_s1
+    u_pad_avss_0 u_pad_avdd_0 u_pad_avdd_1 u_pad_avss_1
+}
+# Pads packed at the east end of the north side, over the east logic column
+set north_east_group 11
+# Filler between neighbouring pads of a packed group
+set pad_gap 5.0
+
+# Macros
+# Instance pattern, orientation, side that its pins face, and its box in the
+# core {x0 y0 x1 y1}. Rows whose pins face north sit on the box's floor, the
+# others hang from its roof, and a row's two macros stand either side of the
+# central channel.
+set macro_table {
+    {u_map_store[./]u_bank_[01][./]u_macro$}      MX north {150 0 1780 533}
+    {u_map_store[./]u_bank_[23][./]u_macro$}      R0 south {150 0 1780 533}
+    {u_window_store[./]u_buffer_[01][./]u_macro$} MX north {518 560 1412 679}
+    {u_template_store[./]u_half_[01][./]u_macro$} R0 south {150 985 1780 1177}
+    {u_line_buffer[./]u_lane_[01][./]u_macro$}    MX north {249 1200 1681 1920}
+    {u_line_buffer[./]u_lane_[23][./]u_macro$}    R0 south {249 1200 1681 1920}
+    {^u_monitor$}                                 R0 north {2050 0 2250 150}
+}
+set central_channel {935.0 995.0}
+set macro_box_tolerance 5.0
+set ::env(MACRO_PLACE_HALO) {20 20}
+set monitor_keepout 25.0
+set pixel_strip {0 0 130 1920}
+
+# Placement
+set ::env(PLACE_DENSITY) 0.62
+set ::env(GPL_TIMING_DRIVEN) 1
+set ::env(GPL_ROUTABILITY_DRIVEN) 1
