@@ -36,3 +36,18 @@ include tools/sim.mk
 
 clean:
 	rm -rf $(OUT) $(STAMPS)
+
+# Continuous integration: function checks, the flow through global placement,
+# equivalence of the placed netlist, early sign-off and the floorplan rules
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+.PHONY: ci ci-function ci-early
+
+ci: ci-function place equiv ci-early check_floorplan check_floorplan_selftest
+	@echo "ci: every step passed"
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-function
+
+ci-early: $(OUT)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/3_place.def --out $(BUILD)/signoff/ci-early
