@@ -79,33 +79,26 @@ set_input_delay -clock clk -min 0.0 [get_ports rst_n]
 set_output_delay -clock clk -max [expr {0.3 * $clk_period}] [get_ports irq]
 set_output_delay -clock clk -min 0.0 [get_ports irq]
 
-# Pixel FIFO and soft resets
-# Every path between pix_clk and clk ends in a synchronizer (Gray pointers, soft resets, the chip reset)
-# or in a FIFO word that is read behind the synchronized write pointer, so each is bounded by the core
-# period with hold dropped. The Gray pointers are held to 8.0 ns, so that a pointer settles inside one
-# core cycle.
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks clk]
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pix_clk]
+# Asynchronous clock pairs
+# pix_clk and spi_sclk are unrelated to clk and to each other. Every functional path between them
+# ends in a synchronizer (Gray pointers, toggles, soft resets, resets) or in data held until a
+# synchronized signal has been seen (FIFO words, SPI command and read data). The scan chains also
+# link flops of different clocks through their scan data inputs, which func mode never selects.
+# Each such path is bounded by the core period with hold dropped; clk's divided clocks count with it.
+set core_clocks [get_clocks {clk res_clk res_phase_clk mon_clk}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pix_clk] -to [concat $core_clocks [get_clocks spi_sclk]]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks spi_sclk] -to [concat $core_clocks [get_clocks pix_clk]]
+set_max_delay $clk_period -ignore_clock_latency -from $core_clocks -to [get_clocks {pix_clk spi_sclk}]
+set_false_path -hold -from [get_clocks pix_clk] -to [concat $core_clocks [get_clocks spi_sclk]]
+set_false_path -hold -from [get_clocks spi_sclk] -to [concat $core_clocks [get_clocks pix_clk]]
+set_false_path -hold -from $core_clocks -to [get_clocks {pix_clk spi_sclk}]
+
+# Pixel FIFO pointers
+# The Gray pointers are held to 8.0 ns, so that a pointer settles inside one core cycle.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_pins {u_core.u_pixel_rx.*_pointer_sync.stage1*/D}]
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_pins {u_core.u_pixel_rx.*_pointer_sync.stage1*/D}]
-set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pix_clk]
 
-# SPI handshake
-# The request and acknowledge toggles cross in synchronizers, and the command and read data beside them
-# are held until the toggle has been seen. The core reset and spi_armed reach registers on spi_sclk
-# through their asynchronous resets. Each path is bounded by the core period, with hold dropped.
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks clk]
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks spi_sclk]
-set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sclk]
-
+# Chip select
 # spi_cs_n also enters the chip-select synchronizer on clk. A bound from a port counts its external
 # delay on spi_sclk too, so this one is that delay plus one core period.
 set_max_delay [expr {10.0 + $clk_period}] -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks clk]
-
-# Scan data inputs
-# scan_en is 0 here, so no scan flop selects its SCD input; the chains only shift in scan shift mode,
-# where every domain runs on clk. The kit's setup arcs on SCD hold whatever the case analysis says,
-# so the chains' links, some of which join flops of different clocks, are cut here.
-set_false_path -to [get_pins -quiet */SCD]
