@@ -446,6 +446,135 @@ Crossings:
      - clk, pix_clk
      - reset synchronizers
 
+Timing budgets at the slow corner
+---------------------------------
+
+Setup uses the slow corner (1.08 V, 125 C) with 5% derates on cells and nets
+and an uncertainty of 3% of each period; hold uses 50 ps at the slow and fast
+corners.
+
+**SRAM reads bind.** The kit's macros give data 6.4 to 6.9 ns after their clock,
+about 7.2 ns with the derate, against 8.08 ns after uncertainty. Read data
+therefore goes straight into a register in the SRAM wrapper, placed at the
+macro's pin edge, and the SRAM clock pins are balanced about 0.4 ns ahead of
+the register tree. Their inputs have several nanoseconds to spare, and the
+early clock helps their 0.85 to 1.05 ns input hold.
+
+**Pixel port.** Data is valid from 4.5 to 10.8 ns after the rising edge of
+pix_clk at the pin and is captured on the falling edge, 5 ns after the rise.
+Data and clock pass the same kind of pad, and a falling input takes the same
+0.8 ns as the clock's falling edge, so the pads cancel. With the scan flop's
+0.2 to 0.34 ns setup, the setup slack is about -0.18 + 0.95 T - 1.05 w for a
+capture tree of delay T and a data wire of delay w, which fails for a small
+tree. The capture clock is given a deliberate delay of about 2 ns, which puts
+sampling near the middle of the window: about 1.7 ns of setup and 3.6 ns of
+hold slack at slow, with insertion near 2.8 ns against 3.5 ns. The capture
+flops sit at the west pads.
+
+**Result port.** The port registers run on res_phase_clk, which rises 4.17 ns
+after res_clk, so the default timing pair is the real one: 12.5 ns for setup
+and 4.17 ns for hold, against 7.0 and -1.5 ns of board budget, with no
+exception. The byte register on clk feeds them over half a clk period.
+
+**SPI.** Half a period is 25 ns. An input changed on the falling edge 10 ns late
+leaves 15 ns for the pad and setup; miso, launched on the falling edge, has
+13 ns for clock-to-output and the 16 mA pad into the board load.
+
+**Monitor.** Its inputs come from registers on the falling edge of mon_clk and
+its code and done are captured on the falling edge too, which gives 33.3 ns
+for setup and hold against its 3.0 and 1.0 ns, and 27.3 ns after its 6.0 ns
+output delay.
+
+**Clock insertion.** clk enters on the north side above the east column, runs
+to the core's centre and spreads from there. The rising edge takes 0.13 ns in
+the pad and the falling edge about 0.8 ns at a 0.5 ns input transition. With
+0.6 ns of trunk and five levels of fanout 8 at about 0.3 ns, that is about
+2.3 ns to rising-edge flops and 3.0 ns to the res_phase_clk sampling flop,
+against 3.5 ns.
+
+Floorplan
+---------
+
+The core is about 1.2 times as wide as tall and sized for 53% utilization,
+counted as cell area plus macro area over core area. The macros cover
+1.602 mm2 and the monitor 0.030 mm2. The first synthesis gave 0.738 mm2 of
+standard cells before scan; scan, the clock trees and repair add about 25%,
+so the core needs about 4.9 mm2, near 2,420 x 2,010 um. The die adds 35 um of
+core spacing, 180 um pad cells, 70 um bond pads and the 70 um seal ring offset
+on each side.
+
+Every SRAM is placed unrotated (R0 or MX), so its Metal4 supply bars run north
+to south and cross the Metal5 straps. The kit's SRAMs have all their pins on one
+long edge; each faces the logic that uses it. Coordinates are core-relative, x
+east and y north, for the 2,300 x 1,920 um core of the first placement; halos
+are at least 20 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Place
+     - Arrangement
+   * - Pixel strip
+     - x 0 to 130, full height
+     - receiver capture flops at the west pads, no macros
+   * - Map banks
+     - x 150 to 1,780, y 0 to 533
+     - 2 x 2, bottom row mirrored with pins up, top row pins down, a 150 um
+       channel between them for the read registers and the interpolator
+   * - Window buffers
+     - x 518 to 1,412, y 560 to 679
+     - one each side of the central channel, mirrored, pins up
+   * - Correlator channel
+     - y 679 to 985
+     - correlator lanes, fed from both sides
+   * - Template macros
+     - x 150 to 1,780, y 985 to 1,177
+     - side by side, pins down into the correlator channel
+   * - Line buffer
+     - x 249 to 1,681, y 1,200 to 1,920
+     - 2 x 2, bottom row mirrored with pins up, top row pins down, a 280 um
+       channel for Harris and patch capture
+   * - Central channel
+     - x 935 to 995
+     - the 60 um gap between the two macros of every row, for the patch bus
+       and other north-south routes
+   * - East column
+     - x 1,800 to the east edge
+     - north: SPI, registers, clock root; middle: normalizer and result
+       transmitter at the east pads; south: warp address path, monitor
+       controller
+   * - Monitor
+     - south edge, x 2,050 to 2,250
+     - 25 um placement keep-out, routing blockage over it
+
+The map group is 532.7 um tall (two 191.34 um macros and the channel) and the
+line buffer group 719.5 um (two 219.77 um macros and the 280 um channel). Harris
+and patch capture, about 9,700 cells at about 21 um2, need 0.20 mm2, 60% of that
+channel.
+
+Data flows from the pixel strip north into the line buffer and south into the
+map banks, then east through the templates and windows into the correlator and
+out at the east pads. The north signal pads sit at the east end of the north
+side, over the east column, so the clock and SPI enter where there are no
+macros.
+
+Power
+-----
+
+The core grid is Metal1 rails, TopMetal1 vertical and TopMetal2 horizontal
+straps, a core ring fed from the twelve core supply pads, and Metal5 straps
+over each SRAM's Metal4 supply bars. Signals stay on Metal1 to Metal5. The grid
+stops short of the monitor's keep-out. The estimate is 120 mW, about 60 of it
+in SRAM reads, and the static drop is held to 30 mV on each core rail.
+
+The monitor's AVDD and AVSS stay off the core grid. They are sized by
+resistance: 24 mV at 3 mA allows 8 ohm for both rails, so each rail gets at
+most about 3 ohm, with at least 60 cuts on each of Via2 to Via4 and 10 on
+TopVia1 at each pad, and straps of at least 10 um on TopMetal1 and TopMetal2
+around the monitor's flanks to its north pins, which its abstract puts on
+TopMetal1. The analog pads join through their pad pin, never through padres.
+
 Latency and throughput
 ----------------------
 
