@@ -69,9 +69,7 @@
       "+test=collisions",
       "+test=spi",
       "+test=monitor",
-      "+test=edges",
-      "+test=short",
-      "+test=long"
+      "+test=limits"
     ]
   },
   "spec": "doc/plan.rst",

@@ -36,7 +36,7 @@ sign-off steps recorded in ``runs/``.
      - serious
      - The column is 15 buffer rows (r-7 to r+7) plus the live pixel (r+8),
        rotated so that byte 0 is row r-7.
-     - workload and edges (templates behind every result compared with the
+     - workload and limits (templates behind every result compared with the
        model, corner at row 503 in tile 24)
    * - 3
      - A reset synchronizer on spi_sclk sees no edges while spi_cs_n is high,
@@ -66,7 +66,7 @@ sign-off steps recorded in ``runs/``.
      - Offsets below a variance floor or with a correlation of zero or less
        are never candidates; signed cross-multiplied comparison; the peak
        starts empty; no candidate gives flat_window and score 0.
-     - edges (flat region at (-4, -4) with the true match at (0, 0), an
+     - limits (flat region at (-4, -4) with the true match at (0, 0), an
        anti-correlated window)
    * - 6
      - A frame that ends after row 300 never finishes bands 2 and 3, so 16
@@ -76,7 +76,7 @@ sign-off steps recorded in ``runs/``.
      - The fall of pix_fv always closes the frame; unfinished tiles report
        no_corner and short_frame; counters saturate at 511 and extra pixels
        are dropped and counted.
-     - short, long (each followed by a normal frame)
+     - limits (a 520-row frame with a 520-pixel line, a 300-row frame, each followed by a frame checked in full)
    * - 7
      - Template and window macros turned by 90 degrees put their Metal4
        supply bars parallel to the Metal5 straps, so four SRAMs get no via.
@@ -146,7 +146,7 @@ sign-off steps recorded in ``runs/``.
      - serious
      - A band's landmarks are dispatched only after the line of its last
        row has ended and its captures are written.
-     - edges (corner at row 503 in tile 24)
+     - limits (corner at row 503 in tile 24)
    * - 16
      - A pixel receiver reset at row 300 writes nothing more, so the matcher
        keeps its frame open with 16 results due and discards every later

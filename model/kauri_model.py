@@ -160,18 +160,27 @@ def template(pixels, r, c):
 
 # Warp
 
-def warp_sample(map_pixels, pose, x, y):
-    """One window sample as (value, outside)."""
+def warp_position(pose, x, y):
+    """Map position (XQ, YQ) of camera pixel (x, y), or None when D is out of range."""
     h0, h1, h2, h3, h4, h5, h6, h7, h8 = pose
     nx = h0 * x + h1 * y + h2
     ny = h3 * x + h4 * y + h5
     d = h6 * x + h7 * y + h8
     if not (1 << 29) <= d < (1 << 31):
-        return 0, True
+        return None
     dn = d >> 18
     recip = (1 << 24) // dn
     xq = (clamp(nx, -(1 << 27), (1 << 27) - 1) * recip) >> 24
     yq = (clamp(ny, -(1 << 27), (1 << 27) - 1) * recip) >> 24
+    return xq, yq
+
+
+def warp_sample(map_pixels, pose, x, y):
+    """One window sample as (value, outside)."""
+    position = warp_position(pose, x, y)
+    if position is None:
+        return 0, True
+    xq, yq = position
     xc = clamp(xq, 0, 2031)
     yc = clamp(yq, 0, 2031)
     outside = xq != xc or yq != yc
@@ -239,6 +248,8 @@ def score_peak(st, stt, offsets, var_floor, score_min):
             continue
         if peak is None or nr * nr * peak[3] > peak[2] * peak[2] * vr:
             peak = (dx, dy, nr, vr)
+    # A flat result reports offset (0, 0) and score 0, so neither low_score
+    # nor edge_peak is set with it, even when vtr = 0 follows a peak.
     if peak is None or vtr == 0:
         return 0, 0, 0, FLAG_FLAT_WINDOW
     dx, dy, nr, vr = peak
@@ -456,7 +467,8 @@ def main():
     options = parser.parse_args()
     brute_tiles = [int(item) for item in options.brute.split(",") if item]
     problems = []
-    for case_dir in options.cases:
+    cases = [path for path in options.cases if os.path.isfile(os.path.join(path, "map.hex"))]
+    for case_dir in cases:
         problems += check_case(case_dir, brute_tiles)
         if options.show:
             index = 1
@@ -468,8 +480,8 @@ def main():
                 index += 1
     for problem in problems:
         print(problem)
-    print("%d problems in %d cases" % (len(problems), len(options.cases)))
-    return 1 if problems else 0
+    print("%d problems in %d cases" % (len(problems), len(cases)))
+    return 1 if problems or not cases else 0
 
 
 if __name__ == "__main__":
