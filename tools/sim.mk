@@ -1,4 +1,5 @@
-# Testbench runs in Verilator, and the same bench in Poppy's four-state simulation
+# Testbench runs in Verilator and in Poppy's four-state simulation, the scan shift
+# through a gate netlist and the four-state reset check in Poppy
 
 SIM_DIR      := $(BUILD)/sim
 SIM_BINARY   := $(SIM_DIR)/obj/Vkauri_tb
@@ -14,7 +15,7 @@ TEST         ?= $(SIM_TESTS)
 SIM_FLAGS    := --binary --timing -j $(SIM_JOBS) --top-module kauri_tb \
                 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-ASSIGNIN
 
-.PHONY: bench bench-build bench-poppy
+.PHONY: bench bench-build bench-poppy scan_sim scan_sim_selftest xcheck xcheck_selftest
 
 $(SIM_DIR)/files.f: tb/kauri_tb.f $(RTL_FILES)
 	@mkdir -p $(SIM_DIR)
@@ -67,3 +68,93 @@ bench-poppy: $(SIM_DIR)/files.f
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Kit models of the cells, pads and SRAMs that the RTL and the netlists use, and the monitor
+KIT_LIBS     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MODEL_FILES  := $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                $(KIT_LIBS)/sg13g2_io/verilog/sg13g2_io.v \
+                $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+                $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+                $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+                views/analog_monitor.v
+GATE_THREADS := $(shell t=$(THREADS); echo $$(( t < 4 ? t : 4 )))
+
+# Scan shift through every chain of NETLIST, as SCAN_CHAINS lists them
+SCAN_CHAINS   ?= $(OUT)/scan_chains.txt
+SCAN_SIM_DIR  ?= $(SIM_DIR)/scan_shift
+SCAN_TIMEOUT  ?= 900
+
+# Only the flow's own outputs are made first. A netlist or chain list from
+# elsewhere must exist, and the check fails if it does not.
+SCAN_INPUTS   = $(filter $(OUT)/%,$(NETLIST) $(SCAN_CHAINS))
+
+# netlist, chain list, folder
+define scan_check
+mkdir -p $(3); \
+printf '%s\n' +define+FUNCTIONAL $(MODEL_FILES) > $(3)/models.f; \
+scripts/scan_shift_check.py --netlist $(1) --chains $(2) --bench tb/scan_shift_tb.sv --models $(3)/models.f \
+    --out $(3) --timeout $(SCAN_TIMEOUT) \
+    --simulate "poppy sim -f {files} --top scan_shift_tb --seed $(SIM_SEED) --threads $(GATE_THREADS)" \
+    > $(3)/check.log 2>&1
+endef
+
+# The same, for a bad input that must fail in the given chain alone
+define scan_check_rejects
+if $(call scan_check,$(1),$(2),$(3)); then \
+    echo "scan shift check passed a bad input, see $(3)/check.log"; exit 1; \
+fi; \
+if ! grep -q '^7 passed, 1 failed$$' $(3)/check.log || ! grep -q '^chain $(4): .*: FAIL$$' $(3)/check.log; then \
+    tail -n 12 $(3)/check.log; echo "scan shift check failed otherwise than in chain $(4) alone"; exit 1; \
+fi; \
+grep -A 5 '^chain $(4): .*: FAIL$$' $(3)/check.log
+endef
+
+scan_sim: $(SCAN_INPUTS)
+	@$(call scan_check,$(NETLIST),$(SCAN_CHAINS),$(SCAN_SIM_DIR)); \
+	    status=$$?; cat $(SCAN_SIM_DIR)/check.log; exit $$status
+
+# Two flops of chain 3 swapped in the chain list, and chain 2 cut in the netlist
+scan_sim_selftest: $(SCAN_INPUTS)
+	@mkdir -p $(SCAN_SIM_DIR)/selftest
+	tests/cases/scan_swapped_pair.sh $(SCAN_CHAINS) $(SCAN_SIM_DIR)/selftest/swapped_chains.txt
+	tests/cases/scan_cut_link.sh $(NETLIST) $(SCAN_CHAINS) $(SCAN_SIM_DIR)/selftest/cut_link.v
+	@$(call scan_check_rejects,$(NETLIST),$(SCAN_SIM_DIR)/selftest/swapped_chains.txt,$(SCAN_SIM_DIR)/selftest/swapped,3)
+	@$(call scan_check_rejects,$(SCAN_SIM_DIR)/selftest/cut_link.v,$(SCAN_CHAINS),$(SCAN_SIM_DIR)/selftest/cut,2)
+
+# Four-state reset check, on the RTL or on NETLIST when it is given
+XCHECK_DIR     ?= $(SIM_DIR)/xcheck
+XCHECK_TIMEOUT ?= 120
+
+# NETLIST has a default in synth.mk, so only a NETLIST given on the command
+# line or in the environment moves the check to a netlist
+XCHECK_DESIGN  := $(if $(filter file,$(origin NETLIST)),$(RTL_FILES),$(NETLIST))
+
+# design files and folder, passing on exit 0 with XCHECK PASS as the last line
+define xcheck_run
+mkdir -p $(2); \
+printf '%s\n' +define+FUNCTIONAL $(MODEL_FILES) $(1) tb/reset_xcheck_tb.sv > $(2)/files.f; \
+timeout $(XCHECK_TIMEOUT) poppy sim -f $(2)/files.f --top reset_xcheck_tb --seed $(SIM_SEED) \
+    --threads $(GATE_THREADS) > $(2)/xcheck.log 2>&1; \
+status=$$?; \
+grep -E '^(before reset|ID |ERROR)' $(2)/xcheck.log; \
+[ $$status -eq 0 ] && [ "$$(grep -v '^- ' $(2)/xcheck.log | grep -v '^\s*$$' | tail -n 1)" = "XCHECK PASS" ]
+endef
+
+xcheck: $(filter $(OUT)/%,$(XCHECK_DESIGN))
+	@if $(call xcheck_run,$(XCHECK_DESIGN),$(XCHECK_DIR)); then \
+	    echo "xcheck passed"; \
+	else \
+	    echo "xcheck failed, see $(XCHECK_DIR)/xcheck.log"; exit 1; \
+	fi
+
+# The RTL with the reset of the res_valid port register removed must fail
+xcheck_selftest:
+	tests/cases/unreset_result_valid.sh rtl $(XCHECK_DIR)/selftest/rtl
+	@if $(call xcheck_run,$(addprefix $(XCHECK_DIR)/selftest/rtl/,$(notdir $(RTL_FILES))),$(XCHECK_DIR)/selftest); then \
+	    echo "xcheck passed an RTL without the res_valid reset"; exit 1; \
+	fi; \
+	grep -q 'res_valid is x' $(XCHECK_DIR)/selftest/xcheck.log || { echo "xcheck failed, but not on res_valid"; exit 1; }
+	@echo "xcheck rejected the RTL without the res_valid reset"
