@@ -38,12 +38,13 @@ clean:
 	rm -rf $(OUT) $(STAMPS)
 
 # Continuous integration: function checks, the flow through global placement,
-# equivalence of the placed netlist, early sign-off and the floorplan rules
+# equivalence of the placed netlist, early sign-off, the floorplan rules, the
+# four-state reset check and the scan shift through every chain
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 .PHONY: ci ci-function ci-early
 
-ci: ci-function place equiv ci-early check_floorplan check_floorplan_selftest
+ci: ci-function place equiv ci-early check_floorplan check_floorplan_selftest xcheck scan_sim
 	@echo "ci: every step passed"
 
 ci-function:

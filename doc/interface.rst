@@ -96,7 +96,9 @@ inside the chip; outputs come from registers.
      - in
      - static
      - 0 in use. 1 puts every clock domain on ``clk`` and holds every
-       asynchronous reset inactive, for scan.
+       asynchronous reset behind the reset synchronizers inactive, for scan.
+       The synchronizers' own flops take ``rst_n`` directly, so ``rst_n``
+       must be held high while shifting.
    * - ``scan_en``
      - in
      - ``clk``

@@ -409,7 +409,10 @@ by clk, so the first transaction after reset starts at a clean chip-select edge.
 
 In ``shift`` mode test_mode is 1 and clk runs at 25 MHz; the test clock muxes
 put the pix_clk, spi_sclk, res_phase_clk and mon_clk domains on clk, scan_en
-opens every clock gate, and test_mode holds every asynchronous reset inactive.
+opens every clock gate, and test_mode holds every asynchronous reset behind
+the reset synchronizers inactive. The synchronizers' own flops take rst_n
+directly, as a reset synchronizer must, so the tester holds rst_n high while
+shifting.
 Eight scan chains enter on ``pix_data[k]`` and leave on ``res_data[k]`` through
 the muxes in ``result_tx``.
 

@@ -51,3 +51,28 @@ hold = { scan_en = 0 }
 ports = []
 stage = "layout"
 reason = "scan flops and their chains are added after synthesis; functional mode holds scan_en low"
+
+# The kit's extra rules run on one core and take over an hour on a die this size; a release leaves them out too
+[decks]
+extra_rules = false
+
+# Supplies enter at their pads: each core pad feeds its ring next to it, and each
+# analog pad the landing of its own strap stack. The points follow the floorplan in
+# flow/settings.tcl and move with it.
+[power]
+sources.VDD = [["TopMetal1", 331.2, 2344.0], ["TopMetal1", 2799.36, 2102.0], ["TopMetal2", 515.0, 2397.84], ["TopMetal2", 2686.0, 2397.84], ["TopMetal2", 720.0, 331.32], ["TopMetal2", 1520.0, 331.32]]
+sources.VSS = [["TopMetal1", 346.2, 385.0], ["TopMetal1", 2784.36, 627.0], ["TopMetal2", 904.0, 2382.84], ["TopMetal2", 2771.0, 2382.84], ["TopMetal2", 453.0, 346.32], ["TopMetal2", 1786.0, 346.32]]
+sources.AVDD = [["TopMetal1", 2583.0, 326.0], ["TopMetal1", 2668.0, 326.0]]
+sources.AVSS = [["TopMetal1", 2498.0, 326.0], ["TopMetal1", 2753.0, 326.0]]
+
+# The output pads' Liberty limits (2.1 pF, 1.2 ns) lie below the 5 pF board load
+# that the specification gives, though their tables reach it
+[[timing.macro_pin]]
+name = ["u_pad_res_data_*/pad", "u_pad_res_valid/pad", "u_pad_res_last/pad", "u_pad_res_clk/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
+reason = "output pad into the 5 pF board load; the pad's tables cover it, its stated limit of 2.1 pF does not"
+
+# The analog pads' padres pin carries the kit's 15 pF model of the pad resistor
+# against a 0.3 pF limit; the monitor supplies use the pad pin, and padres drives nothing of ours
+[[timing.macro_pin]]
+name = ["u_pad_avdd_0/padres", "u_pad_avdd_1/padres", "u_pad_avss_0/padres", "u_pad_avss_1/padres"]
+reason = "analog pad resistor pin, left open; its own model puts 15 pF on it against a 0.3 pF limit"
