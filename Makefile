@@ -48,7 +48,7 @@ ci: ci-function place equiv ci-early check_floorplan check_floorplan_selftest xc
 	@echo "ci: every step passed"
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-function
 
 ci-early: $(OUT)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/3_place.def --out $(BUILD)/signoff/ci-early

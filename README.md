@@ -57,7 +57,7 @@ machine's `signoff` command, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off's lock, design, bench and mutant checks, synthesis, floorplan and placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout and the floorplan check |
+| `make ci` | the test command: the sign-off's lock, design, bench, mutant and coverage checks, synthesis, floorplan and placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout and the floorplan check |
 | `make bench` | every testbench run in the simulator, `make bench TEST=workload` one of them |
 | `make synth`, `make floorplan`, `make place` | the flow's stages into `build/kauri_trn/` |
 | `make equiv` | equivalence of the placed netlist with the RTL |
