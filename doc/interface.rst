@@ -357,8 +357,10 @@ holds the pixel receiver in reset while it is 1. Either one makes the receiver
 drop the frame in progress and accept nothing until the next rise of
 ``pix_fv`` after the bit is cleared. A frame dropped so by ``pixel_reset`` alone
 ends, for the matcher, as a short frame: the rest of its 32 results leave with
-``no_corner`` and ``short_frame``. A frame may start in the first ``pix_clk``
-cycle after the release.
+``no_corner`` and ``short_frame``. They leave as soon as the bands completed
+before the reset are matched, while ``pixel_reset`` may still be set and
+``pix_fv`` still high. A frame may start in the first ``pix_clk`` cycle after
+the release.
 
 Pose
 ----
@@ -386,6 +388,17 @@ monitor, temperature or supply as ``CONTROL.monitor_select`` gives, one
 conversion every 14 monitor clock cycles (933 ns). Each completed conversion
 updates ``MONITOR`` and sets ``IRQ_STATUS.monitor_done``. Clearing
 ``monitor_enable`` lets a conversion in progress complete and starts no more.
+A conversion takes ``monitor_select`` when it starts, so a new select applies
+from the next conversion.
+
+The monitor clock is ``clk`` / 8 and starts with the chip reset, so
+conversions keep a fixed phase to the release of ``rst_n``. Number the rising
+edges of ``clk`` from the first one after ``rst_n`` rises as edge 1. Every
+conversion ends on an edge 8n + 5, where it sets ``IRQ_STATUS.monitor_done``
+with its reading already in ``MONITOR``, and ``irq`` (with ``monitor_done``
+enabled) rises on the next edge. While ``monitor_enable`` stays set, the
+conversions follow one another without a gap, so they end exactly 112 clock
+cycles apart.
 
 Resets and traffic
 ------------------

@@ -575,6 +575,76 @@ a candidate, while the true match at (0, 0) wins. Frame 2 is a normal
 frame. The limits run takes frame 1 and follows it with the short case."""
 
 
+def scaled_pose(pose, factor):
+    """The same mapping with every coefficient, and so the denominator, scaled."""
+    return Pose([round(value * factor) for value in pose.registers])
+
+
+def invalid_samples(pose_registers, corner):
+    """Window samples of a landmark whose denominator is out of range."""
+    r, c = corner
+    pose = [km.signed32(value) for value in pose_registers]
+    return sum(1 for u in range(km.WINDOW) for v in range(km.WINDOW)
+               if km.warp_position(pose, c - 11 + u, r - 11 + v) is None)
+
+
+def poses_case(image, map_pixels, config):
+    """Band-0 frames whose poses put the peak and the denominator at their limits."""
+    threshold = km.signed32(config["harris_threshold"])
+    band = [km.FRAME_SIZE] * km.TILE_HEIGHT
+
+    # Pose about five camera pixels off in both axes: tile 7's peak on the
+    # corner of the search range, followed at once by the short tile 8
+    pose = centred_pose(0.235, 0.6, 0.5e-5, -0.5e-5)
+    rows = Camera(image, pose, 61).render(band)
+    pixels, _, _ = km.receive_frame(rows)
+    last, _ = km.tile_corner(pixels, 7, threshold)
+    if last is None:
+        raise SystemExit("poses: tile 7 has no corner")
+    for step in range(24):
+        moved = shifted_pose(pose, -0.9 - 0.05 * step, -0.9 - 0.05 * step)
+        registers = [km.signed32(value) for value in moved.registers]
+        fields = km.decode_word(km.match_landmark(pixels, map_pixels, registers, config, 7, last, 1))
+        if (fields["dx"], fields["dy"]) == (4, 4) and "flat_window" not in fields["flags"]:
+            break
+    else:
+        raise SystemExit("poses: no shift puts tile 7's peak at (+4, +4)")
+    frames = [(rows, moved.registers, 1)]
+
+    # Lines of two tiles through a tilted pose, scaled so that the denominator
+    # reaches 2.0 in the last four window columns of tile 1, or stays below 0.5
+    # in its first four
+    tilted = centred_pose(0.236, -0.6, 1.0e-4, 0.0)
+    rows = Camera(image, tilted, 62).render([2 * km.TILE_WIDTH] * km.TILE_HEIGHT)
+    pixels, _, _ = km.receive_frame(rows)
+    corners = [km.tile_corner(pixels, tile, threshold)[0] for tile in range(2)]
+    if None in corners:
+        raise SystemExit("poses: a tile of the tilted frame has no corner")
+    h6, h8 = tilted.registers[6], tilted.registers[8]
+    high = scaled_pose(tilted, 2.0 ** 31 / (h6 * (corners[1][1] + 8.5) + h8))
+    low = scaled_pose(tilted, 2.0 ** 29 / (h6 * (corners[1][1] - 7.5) + h8))
+    whole = km.WINDOW * km.WINDOW
+    counts = [invalid_samples(high.registers, corner) for corner in corners]
+    assert counts == [0, 4 * km.WINDOW], counts
+    counts = [invalid_samples(low.registers, corner) for corner in corners]
+    assert counts == [whole, 4 * km.WINDOW], counts
+    frames += [(rows, high.registers, 2), (rows, low.registers, 3)]
+    return frames
+
+
+POSES_NOTE = """Poses at the limits, on the map of the edges case. Frame 1 has 128
+full lines, so band 0 is matched and bands 1 to 3 are short, and its pose
+is about five camera pixels off in both axes. The peaks lie on the edge of
+the search range, and tile 7's is at (+4, +4), the last offset judged, with
+the short tile 8 straight after it. Frames 2 and 3 are one camera frame of
+128 lines of 128 pixels taken through a tilted pose, so only tiles 0 and 1
+are specified. The chip gets that pose scaled, which keeps the mapping and
+moves the denominator. In frame 2 it reaches 2.0 in the last four columns
+of tile 1's window, and in frame 3 it stays below 0.5 in the first four, so
+those columns, and in frame 3 all of tile 0's window, are sampled as 0 with
+outside_map."""
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
@@ -624,11 +694,13 @@ def main():
     ]
     report("short", write_case(out, "short", map_pixels, CONFIG, frames, SHORT_NOTE))
 
+    frames = poses_case(image, map_pixels, CONFIG)
+    report("poses", write_case(out, "poses", map_pixels, CONFIG, frames, POSES_NOTE))
+
 
 SHORT_NOTE = """Frame 1 ends after 300 rows, so bands 2 and 3 report no_corner and
 short_frame. Frame 2 is a normal frame. The terrain and map are those of
-the edges case, so that one map serves the edges and short frames of the
-limits run."""
+the edges case, so that one map serves the whole limits run."""
 
 TRAFFIC_NOTE = """Small frames for the resets and collisions runs, on the workload's map.
 Frames 1 and 2 have the same 128 rows of 64 pixels, so band 0 completes
