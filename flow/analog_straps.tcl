@@ -84,7 +84,11 @@ set avss_west [lindex [dict get $analog_pins u_pad_avss_0] 0]
 set avss_east [expr {max([lindex [dict get $analog_pins u_pad_avss_1] 2], $east_x1)}]
 strap $avss TopMetal2 $avss_west $avss_bus_y0 $avss_east $avss_bus_y1
 strap $avss TopMetal1 $east_x0 $avss_bus_y0 $east_x1 $avss_band_y1
-via_array $avss TopVia2 $east_x0 $avss_bus_y0 $east_x1 $avss_bus_y1
+# Where the flank lands on the pad's own landing, that landing's cuts serve it
+lassign [dict get $analog_pins u_pad_avss_1] landing_x0 landing_y0 landing_x1 landing_y1
+if {$east_x1 + 1.5 <= $landing_x0 || $east_x0 - 1.5 >= $landing_x1} {
+    via_array $avss TopVia2 $east_x0 $avss_bus_y0 $east_x1 $avss_bus_y1
+}
 strap $avss TopMetal2 $pin_x0 $avss_band_y0 $east_x1 $avss_band_y1
 via_array $avss TopVia2 $east_x0 $avss_band_y0 $east_x1 $avss_band_y1
 strap $avss TopMetal1 $pin_x0 $pin_y0 $pin_x1 $avss_band_y1

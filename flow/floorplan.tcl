@@ -33,6 +33,24 @@ make_tracks TopMetal2
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 source $flow_dir/pads.tcl
+
+# Port pins
+# Each port's pin lies on its bond pad, which place_bondpad draws on TopMetal2.
+# Signals must stay on Metal5 and below, ports included, so the pin moves to the
+# bond pad's Metal5, which the pad reaches on every layer from Metal2 up.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        set boxes [lmap box [$bpin getBoxes] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+        set status [$bpin getPlacementStatus]
+        odb::dbBPin_destroy $bpin
+        set moved [odb::dbBPin_create $bterm]
+        foreach box $boxes {
+            odb::dbBox_create $moved $metal5 {*}$box
+        }
+        $moved setPlacementStatus $status
+    }
+}
 source $flow_dir/macros.tcl
 source $flow_dir/scan_swap.tcl
 source $flow_dir/pdn.tcl

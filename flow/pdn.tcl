@@ -144,13 +144,64 @@ proc nearest_shape {inst pin layer side} {
     return $best
 }
 
-set vdd_straps {}
-foreach wire [$vdd getSWires] {
-    foreach shape [$wire getWires] {
-        if {![$shape isVia] && [[$shape getTechLayer] getName] eq "TopMetal1"} {
-            lappend vdd_straps [list [expr {[$shape xMin] / double($dbu)}] [expr {[$shape xMax] / double($dbu)}]]
+# Core straps on TopMetal1 of both nets. The VSS pad straps keep 3 um from them:
+# from VDD to avoid a short, from VSS to leave no notch narrower than the spacing.
+set core_straps {}
+foreach net [list $vdd $vss] {
+    foreach wire [$net getSWires] {
+        foreach shape [$wire getWires] {
+            if {![$shape isVia] && [[$shape getTechLayer] getName] eq "TopMetal1"} {
+                lappend core_straps [list [expr {[$shape xMin] / double($dbu)}] [expr {[$shape xMax] / double($dbu)}]]
+            }
         }
     }
+}
+
+# Cut arrays that pdngen put where the core straps meet the ring. A pad strap's
+# own array must keep clear of them, or the cuts of the two arrays collide.
+set ring_cuts {}
+foreach net [list $vdd $vss] {
+    foreach wire [$net getSWires] {
+        foreach shape [$wire getWires] {
+            if {![$shape isVia]} {
+                continue
+            }
+            set via [$shape getBlockVia]
+            if {$via eq "NULL"} {
+                set via [$shape getTechVia]
+            }
+            if {[[$via getBottomLayer] getName] eq "TopMetal1"} {
+                lappend ring_cuts [lmap value [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] {expr {$value / double($dbu)}}]
+            }
+        }
+    }
+}
+
+# Splits a span along x around the ring's cut arrays that it meets in y
+proc clear_of_ring_cuts {x0 x1 y0 y1} {
+    set pieces [list [list $x0 $x1]]
+    foreach cut $::ring_cuts {
+        lassign $cut cut_x0 cut_y0 cut_x1 cut_y1
+        if {$cut_y1 <= $y0 || $cut_y0 >= $y1} {
+            continue
+        }
+        set kept {}
+        foreach piece $pieces {
+            lassign $piece piece_x0 piece_x1
+            if {$cut_x1 + 1.5 <= $piece_x0 || $cut_x0 - 1.5 >= $piece_x1} {
+                lappend kept $piece
+                continue
+            }
+            if {$cut_x0 - 1.5 - $piece_x0 >= 3.0} {
+                lappend kept [list $piece_x0 [expr {$cut_x0 - 1.5}]]
+            }
+            if {$piece_x1 - $cut_x1 - 1.5 >= 3.0} {
+                lappend kept [list [expr {$cut_x1 + 1.5}] $piece_x1]
+            }
+        }
+        set pieces $kept
+    }
+    return $pieces
 }
 
 set pad_straps 0
@@ -170,19 +221,28 @@ foreach side {south north} {
         set x1 [expr {$x1 - 10.0}]
         set y0 [expr {$y0 + 1.0}]
         set y1 [expr {$y1 - 1.0}]
+        # A VDD pad brings its own pin up to TopMetal2 and blocks the rest of that
+        # layer, so its strap starts on that pin and needs no cuts inside the pad
+        set top_pin [nearest_shape $inst vdd TopMetal2 $side]
+        if {$top_pin ne {}} {
+            set y0 [lindex $top_pin 1]
+            set y1 [lindex $top_pin 3]
+        }
         if {$side eq "south"} {
             strap $vdd TopMetal2 $x0 $y0 $x1 $vdd_y1
         } else {
             strap $vdd TopMetal2 $x0 $vdd_y0 $x1 $y1
         }
-        strap $vdd TopMetal1 $x0 $y0 $x1 $y1
-        via_array $vdd TopVia2 $x0 $y0 $x1 $y1
+        if {$top_pin eq {}} {
+            strap $vdd TopMetal1 $x0 $y0 $x1 $y1
+            via_array $vdd TopVia2 $x0 $y0 $x1 $y1
+        }
 
         lassign [nearest_shape $inst vss TopMetal1 $side] x0 y0 x1 y1
         set y0 [expr {$y0 + 1.0}]
         set y1 [expr {$y1 - 1.0}]
         set pieces [list [list [expr {$x0 + 10.0}] [expr {$x1 - 10.0}]]]
-        foreach core_strap $vdd_straps {
+        foreach core_strap $core_straps {
             lassign $core_strap strap_x0 strap_x1
             set kept {}
             foreach piece $pieces {
@@ -207,7 +267,9 @@ foreach side {south north} {
             } else {
                 strap $vss TopMetal1 $piece_x0 $vss_y0 $piece_x1 $y1
             }
-            via_array $vss TopVia2 $piece_x0 $vss_y0 $piece_x1 $vss_y1
+            foreach span [clear_of_ring_cuts $piece_x0 $piece_x1 $vss_y0 $vss_y1] {
+                via_array $vss TopVia2 [lindex $span 0] $vss_y0 [lindex $span 1] $vss_y1
+            }
         }
         incr pad_straps
     }

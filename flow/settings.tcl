@@ -18,13 +18,28 @@ set ::env(SLOW_LIB_FILES) [list \
     $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
     $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
     $kit_dir/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib]
+set ::env(FAST_LIB_FILES) [list \
+    $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit_dir/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+    $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+    $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
+    $kit_dir/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib]
+set ::env(TYP_LIB_FILES) [list \
+    $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $kit_dir/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+    $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+    $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
+    $kit_dir/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib]
+# Our own views carry the sign-off corner names
+set view_corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
+set view_corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 set ::env(PLACE_SITE) CoreSite
 set ::env(DONT_USE_CELLS) {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Floorplan
 # The core outline is the one number to change when the cell area moves.
-set core_width 2300.0
-set core_height 1920.0
+set core_width 2420.0
+set core_height 2020.0
 set core_space 35.0
 set ::env(IO_LENGTH) 180
 set ::env(IO_BONDPAD_SIZE) 70
@@ -75,21 +90,41 @@ set pad_gap 5.0
 # others hang from its roof, and a row's two macros stand either side of the
 # central channel.
 set macro_table {
-    {u_map_store[./]u_bank_[01][./]u_macro$}      MX north {150 0 1780 533}
-    {u_map_store[./]u_bank_[23][./]u_macro$}      R0 south {150 0 1780 533}
-    {u_window_store[./]u_buffer_[01][./]u_macro$} MX north {518 560 1412 679}
-    {u_template_store[./]u_half_[01][./]u_macro$} R0 south {150 985 1780 1177}
-    {u_line_buffer[./]u_lane_[01][./]u_macro$}    MX north {249 1200 1681 1920}
-    {u_line_buffer[./]u_lane_[23][./]u_macro$}    R0 south {249 1200 1681 1920}
-    {^u_monitor$}                                 R0 north {2050 0 2250 150}
+    {u_map_store[./]u_bank_[01][./]u_macro$}      MX north {150 0 1800 560}
+    {u_map_store[./]u_bank_[23][./]u_macro$}      R0 south {150 0 1800 560}
+    {u_window_store[./]u_buffer_[01][./]u_macro$} MX north {518 590 1432 709}
+    {u_template_store[./]u_half_[01][./]u_macro$} R0 south {150 1040 1800 1232}
+    {u_line_buffer[./]u_lane_[01][./]u_macro$}    MX north {249 1258 1701 2018}
+    {u_line_buffer[./]u_lane_[23][./]u_macro$}    R0 south {249 1258 1701 2018}
+    {^u_monitor$}                                 R0 north {2170 0 2370 150}
 }
-set central_channel {935.0 995.0}
+set central_channel {935.0 1015.0}
 set macro_box_tolerance 5.0
 set ::env(MACRO_PLACE_HALO) {20 20}
 set monitor_keepout 25.0
-set pixel_strip {0 0 130 1920}
+set pixel_strip {0 0 130 2020}
 
 # Placement
 set ::env(PLACE_DENSITY) 0.62
 set ::env(GPL_TIMING_DRIVEN) 1
 set ::env(GPL_ROUTABILITY_DRIVEN) 1
+
+# Clock tree
+# The fanout limit of 8 binds the tree as it binds logic.
+set ::env(CTS_CLUSTER_SIZE) 8
+set ::env(CTS_CLUSTER_DIAMETER) 60
+set ::env(CTS_BUF_DISTANCE) 400
+set ::env(CTS_BUF_LIST) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# The SRAMs' clock pins are hung that much ahead of the register tree, for their read path.
+set sram_clock_lead 0.4
+# Delay cells in the pixel capture clock move its falling edge to the middle of the
+# 4.5 to 10.8 ns data window. The target is the capture flops' insertion delay at slow.
+set capture_delay_cell sg13g2_dlygate4sd3_1
+set capture_clock_latency 2.8
+set ::env(SETUP_SLACK_MARGIN) 0.05
+set ::env(HOLD_SLACK_MARGIN) 0.1
+
+# Routing
+set global_route_adjustments {Metal1 0.5 Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+set ::env(DIODE_CELL) sg13g2_antennanp
+set ::env(FILL_CELLS) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

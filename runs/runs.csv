@@ -1,3 +1,11 @@
 run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 001-lanes,2026-12-21,d2e1369,synthesis,,,,,,738484,"LANES set to 12: 45,159 cells at 12 lanes, 46,948 at 16, 50,843 at 24 (trial synthesis of kauri_core)"
 002-first-placement,2026-12-21,af9c8cb,placement,-1.50,-15.32,,0,,2541910,"slow corner func, ideal clocks; only the 11 pixel capture flops fail; utilization 57.6%"
+003-outline,2026-12-21,028eac9,3_place,-1.53,-15.57,,0,,2541208,"core 2420 x 2018.5 um for 52% at placement; pixel capture waits for its tree"
+004-clock-tree-router,2026-12-21,028eac9,4_cts,,,,,,,"router's tree builder: 3676 buffers, 56 levels, clk latency 6.90 to 7.55 ns"
+004-clock-tree-openroad,2026-12-21,028eac9,4_cts,-0.96,-1.12,-0.01,,,,"openroad tree, 400 um spacing: clk arrivals 1.84 to 4.07 ns, mean 2.89"
+005-route-grid-first,2026-12-21,028eac9,5_route,-0.65,-2.65,-0.01,145,402,,"402 violations, all on pad supply straps: TopVia2 arrays, VDD pad blockage, VSS notch"
+005-route-grid-fixed,2026-12-21,028eac9,5_route,-0.65,-2.65,-0.01,1,0,,"straps fixed and layer adjustments lowered; signals and grid clean"
+006-signoff-first,2026-12-21,028eac9,6_final,-0.23,,-1.51,1,0,1037500,"open filler supplies, ports on TopMetal2, no hold repair in shift, capture skew 0.82 ns"
+006-before-eco,2026-12-21,028eac9,6_final,-0.016,,0.037,1,0,1031133,"irq output misses by 16 ps, one clock pin at 274 ps slew; lvs fails on the seal ring, drawn with its sides swapped"
+006-final,2026-12-21,028eac9,6_final,0.137,0,0.037,1,0,1031147,"ECO: irq clock one level up, buffer at stats_dy[1] clock; timing and layout pass; decks not run on the final GDS; clk fall insertion 4.15 ns"

@@ -16,18 +16,18 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Pad cells at each corner
+# Pad cells at each corner, from copies without the analog pad's self-loop (tools/pnr.mk)
 [[corner]]
 name = "slow_1p08V_125C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+extra_lib = ["build/kauri_trn/lib/signoff_sg13g2_io_slow_1p08V_3p0V_125C.lib"]
 
 [[corner]]
 name = "typ_1p20V_25C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+extra_lib = ["build/kauri_trn/lib/signoff_sg13g2_io_typ_1p2V_3p3V_25C.lib"]
 
 [[corner]]
 name = "fast_1p32V_m40C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+extra_lib = ["build/kauri_trn/lib/signoff_sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # Kit SRAMs
 [[macro]]
@@ -38,6 +38,15 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# The kit's pad cells and bond pads, which the layout places and the sign-off reads by their LEF and GDS
+[[macro]]
+name = "sg13g2_io"
+
+[[macro]]
+name = "bondpad_70x70"
+lib = { slow = "signoff/bondpad_70x70.lib", typical = "signoff/bondpad_70x70.lib", fast = "signoff/bondpad_70x70.lib" }
+model = ["signoff/bondpad_70x70.v"]
 
 # Temperature and supply monitor, a black box with views written from the mixed-signal figures
 [[macro]]
@@ -65,6 +74,18 @@ sources.VSS = [["TopMetal1", 346.2, 385.0], ["TopMetal1", 2784.36, 627.0], ["Top
 sources.AVDD = [["TopMetal1", 2583.0, 326.0], ["TopMetal1", 2668.0, 326.0]]
 sources.AVSS = [["TopMetal1", 2498.0, 326.0], ["TopMetal1", 2753.0, 326.0]]
 
+# The pixel capture flops are clocked on purpose about 2 ns behind the rest of the
+# pix_clk tree, so that the falling edge samples the middle of the data window
+[[timing.offset]]
+name = ["u_core.u_pixel_rx.capture_*"]
+reason = "pixel capture clock delayed on purpose to centre sampling in the 4.5 to 10.8 ns window of the pixel port"
+
+# The irq register takes its clock one level up the tree, about 0.16 ns early, for
+# its output: its pad into the 5 pF board load takes 3.1 ns of the port's budget
+[[timing.offset]]
+name = ["u_core.u_regfile.irq$_DFF_PP0_"]
+reason = "irq register clocked early on purpose for the output budget of the irq pad into 5 pF"
+
 # The output pads' Liberty limits (2.1 pF, 1.2 ns) lie below the 5 pF board load
 # that the specification gives, though their tables reach it
 [[timing.macro_pin]]
@@ -76,3 +97,37 @@ reason = "output pad into the 5 pF board load; the pad's tables cover it, its st
 [[timing.macro_pin]]
 name = ["u_pad_avdd_0/padres", "u_pad_avdd_1/padres", "u_pad_avss_0/padres", "u_pad_avss_1/padres"]
 reason = "analog pad resistor pin, left open; its own model puts 15 pF on it against a 0.3 pF limit"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n"]
+to = ["u_core.u_clock_reset.u_spi_cs_sync.stage1"]
+reason = "SPI chip select, an outside pin, seen by clk to arm the SPI reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_pixel_rx.read_pointer_gray", "u_core.u_pixel_rx.write_pointer_gray", "u_core.u_spi_slave.acknowledge_toggle", "u_core.u_spi_slave.request_toggle"]
+reason = "pixel FIFO Gray pointers and the SPI request and acknowledge toggles"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core.u_clock_reset.u_pix_rst_sync.stage1", "u_core.u_clock_reset.u_pix_rst_sync.stage2"]
+reason = "the chip reset, released into pix_clk through its reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_pixel_rx.g_entry[*].fifo_word", "u_core.u_spi_slave.request_hold_addr", "u_core.u_spi_slave.request_hold_data", "u_core.u_spi_slave.request_hold_write", "u_core.u_spi_slave.read_data_hold"]
+reason = "FIFO words read behind the synchronized write pointer; SPI command, write data and read data held until the toggle that follows them has been synchronized"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_regfile.control"]
+to = ["u_core.u_clock_reset.u_soft_reset_sync.stage1"]
+reason = "the two soft reset bits of CONTROL are ORed on clk before their synchronizer into pix_clk; both change only on an SPI write, and a write that clears one and sets the other in the same cycle can glitch the OR, which at worst releases the receiver's soft clear for one pix_clk cycle while it is still held"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_clock_reset.spi_armed", "u_core.u_clock_reset.u_core_rst_sync.stage2"]
+reason = "asynchronous resets of the SPI logic: spi_armed rises only while spi_cs_n is high, when spi_sclk has no edges, and the core reset's release while a transaction runs is held off by spi_armed, which stays low until spi_cs_n has been high"

@@ -1,0 +1,26 @@
+# Final stage: the ECO, fill cells, final database and netlist, extraction at both corners
+
+source [file dirname [info script]]/corners.tcl
+set ::clock_tree_built 1
+load_stage 5_route
+
+source [file dirname [info script]]/eco.tcl
+
+# Fill cells, without decaps, which break M1.b
+filler_placement $::env(FILL_CELLS)
+connect_supplies
+check_placement -verbose
+
+# Wiring and rules
+check_wiring
+detailed_route -check_only -output_drc $::env(RESULTS_DIR)/reports/6_final_drc.rpt
+check_antennas
+
+save_stage 6_final
+
+# Timing on extracted wires, both corners, after saving: extraction drops the router's patches
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_slacks "extracted"
+report_clock_latency -clock {clk pix_clk}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
