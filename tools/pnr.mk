@@ -3,7 +3,6 @@
 PNR          := laypnr
 PNR_SEED     ?= 42
 PNR_THREADS  := $(shell t=$(THREADS); echo $$(( t < 8 ? t : 8 )))
-FLOW_FILES   := $(sort $(wildcard flow/*.tcl))
 LOGS         := $(OUT)/logs
 
 export FLOW_HOME ?= /opt/orfs/flow
@@ -11,31 +10,103 @@ export FLOW_HOME ?= /opt/orfs/flow
 PNR_ENV = DESIGN=$(DESIGN) RESULTS_DIR=$(OUT) SDC_FILE=constraints/func.sdc VIEW_DIR=views \
           NUM_CORES=$(PNR_THREADS) OR_SEED=$(PNR_SEED)
 
-.PHONY: check_floorplan check_floorplan_selftest layout_picture
+.PHONY: check_floorplan check_floorplan_selftest layout_picture final
 
-$(STAMPS)/flow.sha: FORCE
-	@scripts/content_stamp.sh $@ $(FLOW_FILES)
+# Each stage is redone when its own scripts or the settings change
+STAGE_SCRIPTS_floorplan := setup floorplan pads macros scan_swap pdn analog_straps
+STAGE_SCRIPTS_place     := setup place scan_stitch
+STAGE_SCRIPTS_tree      := corners clock_tree
+STAGE_SCRIPTS_cts       := corners cts
+STAGE_SCRIPTS_shift     := corners shift_hold
+STAGE_SCRIPTS_route     := corners route
+STAGE_SCRIPTS_final     := corners finish eco
+
+$(STAMPS)/flow_%.sha: FORCE
+	@scripts/content_stamp.sh $@ flow/settings.tcl $(patsubst %,flow/%.tcl,$(STAGE_SCRIPTS_$*))
 
 # A failed stage leaves no outputs behind, so make never takes them for done
 define run_stage
 	@mkdir -p $(LOGS)
-	$(PNR_ENV) $(PNR) -exit flow/$(1).tcl > $(LOGS)/$(2).log 2>&1 || \
+	$(PNR_ENV) $(3) $(PNR) -exit flow/$(1).tcl > $(LOGS)/$(2).log 2>&1 || \
 	    { tail -n 30 $(LOGS)/$(2).log; rm -f $(OUT)/$(2).odb $(OUT)/$(2).def $(OUT)/$(2).v; exit 1; }
 endef
 
 floorplan: $(OUT)/2_floorplan.odb
 
 $(OUT)/2_floorplan.odb $(OUT)/2_floorplan.def $(OUT)/2_floorplan.v $(OUT)/pad_order.txt &: \
-        $(OUT)/1_synth.v $(STAMPS)/views.sha $(STAMPS)/flow.sha
+        $(OUT)/1_synth.v $(STAMPS)/views.sha $(STAMPS)/flow_floorplan.sha
 	$(call run_stage,floorplan,2_floorplan)
 	@grep -hE "^(scan|analog|pdn):" $(LOGS)/2_floorplan.log
 
 place: $(OUT)/3_place.odb
 
 $(OUT)/3_place.odb $(OUT)/3_place.def $(OUT)/3_place.v $(OUT)/scan_chains.txt &: \
-        $(OUT)/2_floorplan.odb $(STAMPS)/sdc.sha $(STAMPS)/flow.sha
+        $(OUT)/2_floorplan.odb $(STAMPS)/sdc.sha $(STAMPS)/flow_place.sha
 	$(call run_stage,place,3_place)
 	@grep -hE "^(scan:|Design area|worst slack|tns|without)|GRT-9011|^Total " $(LOGS)/3_place.log
+
+# The router's tree builder misses the insertion limit on this chip (runs/), so
+# openroad builds the trees and laypnr repairs on them
+cts: $(OUT)/4_cts.odb
+
+$(OUT)/4_cts_tree.def: $(OUT)/3_place.def $(STAMPS)/sdc.sha $(STAMPS)/flow_tree.sha
+	@mkdir -p $(LOGS)
+	$(PNR_ENV) openroad -exit -no_init flow/clock_tree.tcl > $(LOGS)/4_1_tree.log 2>&1 || \
+	    { tail -n 30 $(LOGS)/4_1_tree.log; rm -f $@; exit 1; }
+	@grep -h "^cts:" $(LOGS)/4_1_tree.log
+
+$(OUT)/4_1_cts.odb $(OUT)/4_1_cts.def $(OUT)/4_1_cts.v &: $(OUT)/4_cts_tree.def $(STAMPS)/flow_cts.sha
+	$(call run_stage,cts,4_1_cts)
+	@grep -hA4 "^\(trees built\|repaired\):" $(LOGS)/4_1_cts.log
+
+# Hold in scan shift, in a session that reads the shift constraints alone
+$(OUT)/4_cts.odb $(OUT)/4_cts.def $(OUT)/4_cts.v &: $(OUT)/4_1_cts.odb $(STAMPS)/flow_shift.sha
+	$(call run_stage,shift_hold,4_cts,SDC_FILE=constraints/shift.sdc)
+	@grep -hA4 "^shift, " $(LOGS)/4_cts.log
+
+route: $(OUT)/5_route.odb
+
+$(OUT)/5_route.odb $(OUT)/5_route.def $(OUT)/5_route.v &: $(OUT)/4_cts.odb $(STAMPS)/flow_route.sha
+	@mkdir -p $(OUT)/reports
+	$(call run_stage,route,5_route)
+	@grep -hE "GRT-9038|violations are left|Number of violations" $(LOGS)/5_route.log | tail -n 3
+
+final: $(OUT)/6_final.odb
+
+$(OUT)/6_final.odb $(OUT)/6_final.def $(OUT)/6_final.v &: $(OUT)/5_route.odb $(STAMPS)/flow_final.sha
+	$(call run_stage,finish,6_final)
+	@grep -hA4 "^extracted:" $(LOGS)/6_final.log
+
+# GDS: the kit's cell layouts merged by KLayout, the seal ring in the top cell, then metal fill
+KLAYOUT_ENV := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+KIT_REF     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+ORFS_IHP    := $(FLOW_HOME)/platforms/ihp-sg13g2
+GDS_LEFS    := $(ORFS_IHP)/lef/sg13g2_tech.lef $(ORFS_IHP)/lef/sg13g2_stdcell.lef $(ORFS_IHP)/lef/sg13g2_io.lef \
+               $(ORFS_IHP)/lef/bondpad_70x70.lef $(ORFS_IHP)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+               $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+               $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(abspath views/analog_monitor.lef)
+GDS_CELLS   := $(ORFS_IHP)/gds/sg13g2_stdcell.gds $(ORFS_IHP)/gds/sg13g2_io.gds $(ORFS_IHP)/gds/bondpad_70x70.gds \
+               $(ORFS_IHP)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+               $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds \
+               $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+
+gds: $(OUT)/6_final.gds
+
+$(OUT)/6_final.gds: $(OUT)/6_final.def flow/stream_gds.py flow/fill.drc
+	klayout -zz -r flow/stream_gds.py -rd def_file=$(abspath $(OUT)/6_final.def) -rd out_file=$(abspath $(OUT)/6_1_streamed.gds) \
+	    -rd lyt_file=$(ORFS_IHP)/sg13g2.lyt -rd map_file=$(ORFS_IHP)/sg13g2.map -rd "lef_files=$(GDS_LEFS)" \
+	    -rd "gds_files=$(GDS_CELLS)" -rd black_boxes=analog_monitor > $(LOGS)/6_2_stream.log 2>&1 || \
+	    { tail -n 20 $(LOGS)/6_2_stream.log; exit 1; }
+	@# The seal ring cell takes its width along y and its height along x, so the die's are swapped
+	die=$$(sed -n 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ) ;/\1 \2/p' $(OUT)/6_final.def); \
+	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py -rd width=$$(echo $$die | awk '{print $$2 / 1000}') \
+	    -rd height=$$(echo $$die | awk '{print $$1 / 1000}') -rd input=$(abspath $(OUT)/6_1_streamed.gds) \
+	    -rd output=$(abspath $(OUT)/6_2_sealed.gds) > $(LOGS)/6_3_seal.log 2>&1 || { tail -n 20 $(LOGS)/6_3_seal.log; exit 1; }
+	klayout -b -r flow/fill.drc -rd input=$(abspath $(OUT)/6_2_sealed.gds) -rd output=$(abspath $@.partial) \
+	    -rd threads=$(PNR_THREADS) > $(LOGS)/6_4_fill.log 2>&1 || { tail -n 20 $(LOGS)/6_4_fill.log; rm -f $@.partial; exit 1; }
+	mv $@.partial $@
+	@grep -h "^fill:" $(LOGS)/6_4_fill.log
 
 # Floorplan rules on the placed layout
 check_floorplan: $(OUT)/3_place.def $(OUT)/scan_chains.txt
@@ -55,7 +126,82 @@ check_floorplan_selftest: $(OUT)/3_place.def
 
 layout_picture: doc/layout.png
 
-doc/layout.png: $(OUT)/3_place.def scripts/layout_picture.tcl
-	LAYOUT_DEF=$(OUT)/3_place.def LAYOUT_PNG=$@ VIEW_DIR=views QT_QPA_PLATFORM=offscreen \
+doc/layout.png: $(OUT)/6_final.def scripts/layout_picture.tcl
+	LAYOUT_DEF=$(OUT)/6_final.def LAYOUT_PNG=$@ VIEW_DIR=views QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init scripts/layout_picture.tcl > $(LOGS)/layout_picture.log 2>&1 || \
 	    { tail -n 20 $(LOGS)/layout_picture.log; exit 1; }
+
+# Hand-off views, one laypnr session a corner
+VIEW_OUT := $(OUT)/views
+
+views: $(OUT)/6_final.gds $(VIEW_OUT)/$(DESIGN)_slow_1p08V_125C.lib $(VIEW_OUT)/$(DESIGN)_typ_1p20V_25C.lib \
+       $(VIEW_OUT)/$(DESIGN)_fast_1p32V_m40C.lib
+	@ls $(VIEW_OUT)
+
+$(VIEW_OUT)/$(DESIGN)_%.lib: $(OUT)/6_final.odb flow/views.tcl
+	@mkdir -p $(LOGS) $(VIEW_OUT)
+	$(PNR_ENV) VIEW_CORNER=$(firstword $(subst _, ,$*)) $(PNR) -exit flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || \
+	    { tail -n 20 $(LOGS)/views_$*.log; rm -f $@; exit 1; }
+
+# The kit's analog pad gives its pad pin the function (pad), which the sign-off's
+# flattened netlist turns into a wire that drives itself on AVDD and AVSS, and its
+# pad-to-pad arc is 1000 ns into 500 pF. Sign-off reads copies of the pad libraries
+# without either.
+SIGNOFF_IO_LIBS := $(patsubst %,$(OUT)/lib/signoff_sg13g2_io_%.lib,slow_1p08V_3p0V_125C typ_1p2V_3p3V_25C fast_1p32V_3p6V_m40C)
+
+$(OUT)/lib/signoff_%.lib: $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/%.lib tools/pnr.mk
+	@mkdir -p $(@D)
+	awk '/cell \(/ { analog = /cell \(sg13g2_IOPadAnalog\)/ } \
+	     analog && /function : "\(pad\)"/ { next } \
+	     analog && /timing \(\)/ { skip = 1 } \
+	     skip { depth += gsub(/[{]/, "{") - gsub(/[}]/, "}"); if (depth == 0) skip = 0; next } \
+	     { print }' $< > $@
+
+# Sign-off of the layout from a clean build
+signoff: $(OUT)/6_final.gds $(OUT)/6_final.def $(SIGNOFF_IO_LIBS)
+	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN)
+
+# Own checks on the final layout, each with a case that it must reject
+FINAL_LEFS := views/analog_monitor.lef $(ORFS_IHP)/lef/sg13g2_stdcell.lef $(ORFS_IHP)/lef/sg13g2_io.lef \
+              $(ORFS_IHP)/lef/bondpad_70x70.lef $(ORFS_IHP)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+              $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+              $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+SIGNOFF_RUN ?= $(BUILD)/signoff/$(DESIGN)
+
+.PHONY: layout_checks check_final_floorplan check_clock_tree check_monitor_zone check_analog_supply \
+        layout_checks_selftest
+
+layout_checks: check_final_floorplan check_clock_tree check_monitor_zone check_analog_supply
+
+check_final_floorplan: $(OUT)/6_final.def $(OUT)/scan_chains.txt
+	CHECK_DEF=$(OUT)/6_final.def SCAN_CHAINS=$(OUT)/scan_chains.txt VIEW_DIR=views \
+	    openroad -exit -no_init scripts/check_floorplan.tcl > $(LOGS)/check_final_floorplan.log 2>&1; \
+	    status=$$?; grep -E "^(FAIL|note|utilization|sram supply|scan chains|floorplan check)" $(LOGS)/check_final_floorplan.log; exit $$status
+
+check_clock_tree: $(OUT)/6_final.def
+	CHECK_DEF=$(OUT)/6_final.def SDC_FILE=constraints/func.sdc VIEW_DIR=views \
+	    openroad -exit -no_init scripts/check_clock_tree.tcl > $(LOGS)/check_clock_tree.log 2>&1; \
+	    status=$$?; grep -E "^(FAIL|clock)" $(LOGS)/check_clock_tree.log; exit $$status
+
+check_monitor_zone: $(OUT)/6_final.def
+	scripts/check_monitor_zone.py $(OUT)/6_final.def $(FINAL_LEFS)
+
+# Needs a sign-off run of the layout for its drop and current files
+check_analog_supply:
+	scripts/check_analog_supply.py $(SIGNOFF_RUN)/ir $(ORFS_IHP)/lef/sg13g2_tech.lef $(OUT)/6_final.def
+
+# Each check must reject a layout that breaks its rule
+layout_checks_selftest: $(OUT)/6_final.def
+	@mkdir -p $(OUT)/selftest
+	tests/cases/monitor_intruder.sh $(OUT)/6_final.def $(OUT)/selftest/monitor_intruder.def
+	@if scripts/check_monitor_zone.py $(OUT)/selftest/monitor_intruder.def $(FINAL_LEFS) > $(LOGS)/check_monitor_zone_selftest.log 2>&1; then \
+	    echo "monitor zone check passed a cell in the keep-out"; exit 1; fi
+	@grep "^FAIL" $(LOGS)/check_monitor_zone_selftest.log | head -n 3
+	@if CHECK_DEF=$(OUT)/6_final.def SDC_FILE=tests/cases/heavy_clock_nets.sdc VIEW_DIR=views \
+	    openroad -exit -no_init scripts/check_clock_tree.tcl > $(LOGS)/check_clock_tree_selftest.log 2>&1; then \
+	    echo "clock tree check passed a late clock"; exit 1; fi
+	@grep "^FAIL" $(LOGS)/check_clock_tree_selftest.log | head -n 3
+	tests/cases/analog_drop.sh $(SIGNOFF_RUN)/ir $(OUT)/selftest/analog_drop
+	@if scripts/check_analog_supply.py $(OUT)/selftest/analog_drop $(ORFS_IHP)/lef/sg13g2_tech.lef $(OUT)/6_final.def \
+	    > $(LOGS)/check_analog_supply_selftest.log 2>&1; then echo "analog supply check passed a 30 mV drop"; exit 1; fi
+	@grep "^FAIL" $(LOGS)/check_analog_supply_selftest.log | head -n 3
