@@ -52,3 +52,15 @@ ci-function:
 
 ci-early: $(OUT)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/3_place.def --out $(BUILD)/signoff/ci-early
+
+# Whole sign-off from a clean checkout: the command, then the project's own
+# checks on the final layout; every step runs, and the target fails if any did
+.PHONY: signoff
+
+signoff:
+	@status=0; \
+	$(MAKE) signoff-run || status=1; \
+	$(MAKE) layout_checks layout_checks_selftest || status=1; \
+	$(MAKE) scan_sim NETLIST=$(OUT)/6_final.v SCAN_CHAINS=$(OUT)/scan_chains.txt || status=1; \
+	$(MAKE) xcheck NETLIST=$(OUT)/6_final.v || status=1; \
+	exit $$status

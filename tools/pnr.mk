@@ -158,7 +158,7 @@ $(OUT)/lib/signoff_%.lib: $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/%.lib to
 	     { print }' $< > $@
 
 # Sign-off of the layout from a clean build
-signoff: $(OUT)/6_final.gds $(OUT)/6_final.def $(SIGNOFF_IO_LIBS)
+signoff-run: $(OUT)/6_final.gds $(OUT)/6_final.def $(SIGNOFF_IO_LIBS)
 	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN)
 
 # Own checks on the final layout, each with a case that it must reject
