@@ -1,8 +1,34 @@
 Integration notes
 =================
 
-These notes cover what the chip needs from the tester and what the gate-level
-checks show about it.
+Kauri-TRN is handed over as a whole chip: the GDS with seal ring and fill,
+the pad list in package order, the monitor's views and the timing and drop
+reports. These notes cover what the board and the tester need from it and
+what the gate-level checks show.
+
+Hand-off
+--------
+
+``make views`` writes the hand-off views into ``build/kauri_trn/views/``: the
+GDS, a LEF abstract, Liberty at the slow, typical and fast corners (each
+written in a session with that corner alone), the final netlist, SPEF per
+corner and the constraints. ``build/kauri_trn/pad_order.txt`` is the pad list
+in package order, written from the placed ring. The monitor's LEF abstract,
+Liberty and behavioral model are in ``views/``; they follow the mixed-signal
+team's figures (clock = clk / 8, 3.0 ns setup and 1.0 ns hold, outputs valid
+6.0 ns after the clock, 3 mA from AVDD) and have no GDS of their own.
+
+Board
+-----
+
+Every input sees a 0.5 ns board transition in the constraints (a sg13g2_buf_4
+driver), and every output drives 5 pF. The pixel port is timed against the
+forwarded pix_clk at its pin, the result port against the forwarded res_clk,
+and SPI against the half cycle of spi_sclk, as the interface document gives.
+The monitor's AVDD and AVSS pads carry its 1.2 V supply through their pad pin
+and stay off the core grid. The first SPI transaction after ``rst_n`` rises must
+wait until ``spi_cs_n`` has been high for the core clock to see it (three clk
+cycles; the testbench waits 50 ns).
 
 Test
 ----

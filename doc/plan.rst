@@ -595,3 +595,13 @@ The reference model (``model/``) computes results from a map and a frame
 exactly as above. The test images are generated from it into ``tests/cases/``.
 The self-checking testbench in ``tb/`` drives the chip's pins and compares every
 result with the model's.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that declares it in this section and in the
+README. The outline at freeze is the one measured from the design's cell area:
+1.03 mm2 of cells after scan, trees and repair and 1.63 mm2 of macros and
+monitor give 54.5% on a core of 2,420.16 x 2,018.52 um (aspect 1.20) inside a
+die of 3,131 x 2,729 um. From here an RTL change needs a reason from a report,
+a review or a failing test.

@@ -10,26 +10,41 @@ multiply-accumulate lanes, and sends one 8-byte result a tile out of the result
 port. The core runs at 120 MHz; the chip has twelve kit SRAMs, a black-box
 temperature and supply monitor and a 60-pad ring.
 
-![Placed layout](doc/layout.png)
+![Final layout: pad ring, twelve SRAMs, the monitor at the south-east, the routed core](doc/layout.png)
 
-**Status: not signed off.** The RTL, its testbench and the flow through
-placement are in place; the clock tree, routing, GDS and the whole sign-off run
-are the next stage of work. Open items are listed below and in `signoff/pending`.
+**Status: not signed off.** The chip is placed, clock-treed, routed, filled and
+streamed to GDS with its seal ring and metal fill, and the sign-off's timing,
+layout, power and gate-simulation checks pass on the final layout. The clk
+tree's falling-edge insertion, the Activ and GatPoly density and the mutant
+bar are missed; every miss stands in `signoff/pending` or `tb/pending` with its
+figure, and the list below gives each. RTL freeze is declared: from here an RTL
+change needs a reason from a report, a review or a failing test.
 
 ## Targets
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 120 MHz (8.333 ns) at slow, 1.08 V 125 C, 5% OCV | placement: all core paths met; pixel capture -1.50 ns before its clock delay | runs/002, af9c8cb |
-| Latency, last pixel to last result | 17,000 core cycles | 14,564 | testbench workload, 1fcd7e6 |
-| Throughput (lane cycles a landmark) | 23,200 | 20,724 (1,727 cycles x 12 lanes) | testbench workload, 1fcd7e6 |
-| Lanes | 12 to 24 | 12 | runs/001, d2e1369 |
-| Utilization | 53% | 57.6% at placement | runs/002, af9c8cb |
-| Aspect | about 1.2 | 1.20 (2,300 x 1,920 um core) | runs/002, af9c8cb |
-| Insertion delay clk, pix_clk | 3.5 ns | not measured yet (no clock tree) | |
-| Static IR drop | 30 mV core, 24 mV monitor | not measured by sign-off yet | |
-| Signal layers | Metal1 to Metal5 | set in the flow; not routed yet | |
-| Cells | about 32,000 (estimate) | 42,295 logic, flops and clock gates | runs/001, d2e1369 |
+| Core clock, setup at slow (1.08 V, 125 C, 5% OCV) | 120 MHz (8.333 ns) | +0.137 ns func, +0.329 ns shift (25 MHz) | runs/006, c74714d |
+| Hold at fast and slow | 0 ns | +0.037 ns fast, +0.20 ns slow, both modes | runs/006, c74714d |
+| Latency, last pixel to last result | 17,000 core cycles | 14,564 | testbench workload, d1f9da9 |
+| Throughput, lane cycles a landmark | 23,200 | 20,724 (1,727 cycles x 12 lanes) | testbench workload, d1f9da9 |
+| Lanes | 12 to 24, nearest 32,000 cells | 12 | runs/001, d2e1369 |
+| clk insertion from the pad | 3.5 ns | 3.48 ns rising, **4.15 ns falling** (missed) | runs/006, c74714d |
+| pix_clk insertion from the pad | 3.5 ns | 1.86 ns rising, 2.74 ns falling (capture flops) | runs/006, c74714d |
+| Static IR drop, core rails | 30 mV | 2.6 mV | runs/006, c74714d |
+| Static IR drop, monitor supply | 24 mV | 2.4 mV AVDD, 2.0 mV AVSS | runs/006, c74714d |
+| Utilization | 53% | 54.5% | runs/006, c74714d |
+| Aspect | about 1.2 | 1.20 (core 2,420 x 2,019 um, die 3,131 x 2,729 um) | runs/003, c74714d |
+| Signal layers | Metal1 to Metal5 | Metal1 to Metal5, 0 router violations | runs/006, c74714d |
+| Monitor keep-out and no core wire over it | 25 um | met (`check_monitor_zone`) | runs/006, c74714d |
+| Power at the workload | about 120 mW (estimate) | 98.6 mW | runs/006, c74714d |
+| Cells | about 32,000 (estimate) | 42,295 logic cells, flops and clock gates | runs/001, d2e1369 |
+| Scan chains | 8, pix_data to res_data | 8 of 1,005 to 1,006 flops, every one shifts | `make scan_sim`, 941013e |
+| Coverage | 90% lines and branches | passed | sign-off coverage, d1f9da9 |
+| Mutants | 26 of 30, 14 of 20 | **23 of 30**, 15 of 20 (missed) | sign-off mutants, d1f9da9 |
+
+The sign-off's whole run from a clean checkout (`make signoff`) is recorded in
+`runs/007-signoff.rst` with its verdict and failing items.
 
 ## Layout of the repository
 
@@ -61,19 +76,32 @@ machine's `signoff` command, which is the project's sign-off.
 | `make bench` | every testbench run in the simulator, `make bench TEST=workload` one of them |
 | `make synth`, `make floorplan`, `make place` | the flow's stages into `build/kauri_trn/` |
 | `make equiv` | equivalence of the placed netlist with the RTL |
+| `make cts`, `make route`, `make final`, `make gds` | clock trees, routing, the ECO and fill, the GDS with seal ring and metal fill |
+| `make views` | the hand-off views: GDS, LEF abstract, Liberty per corner, netlist, SPEF, SDC |
+| `make signoff` | the whole sign-off from a clean checkout, then the project's own checks |
 | `make check_floorplan` | utilization, macro orientation and pin edges, keep-outs, pad order, SRAM supply vias and scan chains |
+| `make layout_checks` | clock insertion and skew, the monitor's keep-out and wires over it, the monitor supply's drop and current density, the final floorplan |
+| `make scan_sim`, `make xcheck` | the scan shift through every chain, and the four-state run in which no control output is unknown after reset |
 
 Each stage reruns only when the content of its inputs changes. `build/` may be
 a link to a cache folder.
 
 ## Open items
 
-- The clock trees, routing, fill, GDS with seal ring and metal fill, and a whole
-  sign-off run have not been done.
-- Utilization is 57.6% at placement against 53%; the outline is to grow before
-  the clock tree.
-- The pixel capture flops need the planned 2 ns clock delay, which comes with the
-  clock tree.
-- The testbench's runs take 58 s together against the 40 s the sign-off asks for.
+- The clk tree reaches the falling-edge registers 4.15 ns after the pad against
+  3.5 ns, and its arrivals spread by 1.7 ns: the subtrees behind the 69 clock
+  gates are built after each gate and not balanced against the ungated
+  registers, and the trunk from the north-east pad takes about 1 ns. Timing
+  passes with it.
+- Activ and GatPoly are unfilled (22.8% against 35%, 5.9% against 15%): fill
+  may not lie over cells and the rows are full, so it needs a filler cell that
+  carries both layers.
+- The mutant check catches 23 of 30 over all modules against 26. The seven
+  survivors change nothing that the pins show under the specification; each is
+  explained in `tb/pending`.
+- The two soft reset bits are ORed before their synchronizer into pix_clk, so a
+  write that clears one and sets the other can glitch it; at worst the
+  receiver's soft clear drops for one pix_clk cycle while it is still held.
 - The cell count is well over the specification's estimate of about 32,000;
   `runs/001-lanes.rst` gives where the difference lies.
+- The chip is one flat level, so flat timing across a hierarchy does not apply.
