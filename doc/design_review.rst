@@ -82,8 +82,8 @@ sign-off steps recorded in ``runs/``.
        supply bars parallel to the Metal5 straps, so four SRAMs get no via.
      - serious
      - Every SRAM unrotated (R0 or MX); the floorplan redrawn.
-     - sign-off macros and grid checks; the floorplan check (macro
-       orientation, supply vias)
+     - floorplan check, runs/002 (1,856 SRAM supply bars, every one with a
+       via); sign-off macros and grid checks, runs/006
    * - 8
      - Result registers on clk's falling edge pair with the res_clk edge at
        -3.3 ns, and a two-cycle multicycle checks 8.3 ns optimistically;
@@ -91,15 +91,17 @@ sign-off steps recorded in ``runs/``.
      - serious
      - Result registers on res_phase_clk; monitor inputs launched and outputs
        captured on mon_clk's falling edge; no multicycle on these ports.
-     - sign-off timing in func at slow and fast
+     - sign-off timing in func at slow and fast with no multicycle,
+       runs/006 (result port and monitor paths met)
    * - 9
      - The pixel pads' falling delay equals the clock pad's, so a small
        capture tree fails setup by 0.09 ns.
      - serious
      - A deliberate delay of about 2 ns in the capture clock, sampling near
        the middle of the window; equal 0.5 ns board transitions.
-     - sign-off timing of the pixel inputs at slow and fast; insertion delay
-       measurement
+     - sign-off timing of the pixel inputs at slow and fast and the
+       insertion measurement, runs/006 (capture flops at 2.74 ns falling
+       insertion, listed as a deliberate offset)
    * - 10
      - Harris and patch capture need 0.197 mm2 in a 0.192 mm2 channel; the
        map group is 532.7 um tall; twelve pixel pads face 767 um of free
@@ -107,15 +109,16 @@ sign-off steps recorded in ``runs/``.
      - serious
      - 280 um line buffer channel, a macro-free pixel strip along the west
        edge, coordinates recomputed from the macro sizes.
-     - placement density and global route overflow at the first placed
-       floorplan
+     - global route at the first placed floorplans, runs/002 and runs/003
+       (no overflow)
    * - 11
      - The monitor supply sized by current alone gives 8.8 ohm, 26.5 mV on
        AVDD; the analog pad's padres pin adds 587 ohm.
      - minor
      - At most about 3 ohm a rail: 60 cuts on each of Via2 to Via4 and 10 on
        TopVia1 at each pad, straps of 10 um or more, the pad pin only.
-     - sign-off drop on AVDD and AVSS; the strap current-density check
+     - sign-off drop on AVDD and AVSS and the strap current-density check,
+       runs/006 (2.4 and 2.0 mV, 0.30 mA/um)
    * - 12
      - Cell and latency arithmetic: 14,904 cycles at 12 lanes, the
        correlator's box sums left out of its cell count.
@@ -129,7 +132,8 @@ sign-off steps recorded in ``runs/``.
      - minor
      - A stated 0.5 ns board transition on every input, insertion estimated
        for both edges.
-     - insertion delay measurement at slow, both edges
+     - insertion measurement at slow, both edges, runs/006 (clk falling
+       edge 4.15 ns, over 3.5 ns: open)
    * - 14
      - Two toggles for res_clk and res_phase_clk, both reset to 0, come out
        of reset with res_phase_clk rising 4.17 ns before res_clk; timing
