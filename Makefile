@@ -47,10 +47,10 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 ci: ci-function place equiv ci-early check_floorplan check_floorplan_selftest xcheck scan_sim
 	@echo "ci: every step passed"
 
-ci-function:
+ci-function: $(SIGNOFF_IO_LIBS)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-function
 
-ci-early: $(OUT)/3_place.def
+ci-early: $(OUT)/3_place.def $(SIGNOFF_IO_LIBS)
 	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/3_place.def --out $(BUILD)/signoff/ci-early
 
 # Whole sign-off from a clean checkout: the command, then the project's own
