@@ -131,3 +131,11 @@ reason = "the two soft reset bits of CONTROL are ORed on clk before their synchr
 scheme = "other"
 from = ["u_core.u_clock_reset.spi_armed", "u_core.u_clock_reset.u_core_rst_sync.stage2"]
 reason = "asynchronous resets of the SPI logic: spi_armed rises only while spi_cs_n is high, when spi_sclk has no edges, and the core reset's release while a transaction runs is held off by spi_armed, which stays low until spi_cs_n has been high"
+
+# In shift mode rst_n is timed as an input of its own, and the tester holds it high
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core.u_clock_reset.u_core_rst_sync.stage1", "u_core.u_clock_reset.u_core_rst_sync.stage2"]
+modes = ["shift"]
+reason = "the chip reset into the core reset synchronizer in shift mode, where the tester holds rst_n high"
