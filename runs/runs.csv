@@ -8,4 +8,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 005-route-grid-fixed,2026-12-21,028eac9,5_route,-0.65,-2.65,-0.01,1,0,,"straps fixed and layer adjustments lowered; signals and grid clean"
 006-signoff-first,2026-12-21,028eac9,6_final,-0.23,,-1.51,1,0,1037500,"open filler supplies, ports on TopMetal2, no hold repair in shift, capture skew 0.82 ns"
 006-before-eco,2026-12-21,028eac9,6_final,-0.016,,0.037,1,0,1031133,"irq output misses by 16 ps, one clock pin at 274 ps slew; lvs fails on the seal ring, drawn with its sides swapped"
-006-final,2026-12-21,028eac9,6_final,0.137,0,0.037,1,0,1031147,"ECO: irq clock one level up, buffer at stats_dy[1] clock; timing and layout pass; decks not run on the final GDS; clk fall insertion 4.15 ns"
+006-final,2026-12-21,c74714d,6_final,0.137,0,0.037,1,0,1031147,"ECO: irq clock one level up, buffer at stats_dy[1] clock; timing and layout pass; decks not run on the final GDS; clk fall insertion 4.15 ns"
+007-signoff,2026-12-21,a5de6c8,signoff,0.137,0,0.037,1,18,1031147,"whole sign-off from a clean checkout: FAIL on crossings (one shift-mode reset entry, listed since), drc (density and seal ring), record; mutants open; lvs, gatesim, slack, ir pass"

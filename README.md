@@ -13,11 +13,13 @@ temperature and supply monitor and a 60-pad ring.
 ![Final layout: pad ring, twelve SRAMs, the monitor at the south-east, the routed core](doc/layout.png)
 
 **Status: not signed off.** The chip is placed, clock-treed, routed, filled and
-streamed to GDS with its seal ring and metal fill, and the sign-off's timing,
-layout, power and gate-simulation checks pass on the final layout. The clk
-tree's falling-edge insertion, the Activ and GatPoly density and the mutant
-bar are missed; every miss stands in `signoff/pending` or `tb/pending` with its
-figure, and the list below gives each. RTL freeze is declared: from here an RTL
+streamed to GDS with its seal ring and metal fill. The whole sign-off from a
+clean checkout (run 007) passes 26 checks, LVS, gate simulation, timing in both
+modes at three corners and static drop among them, and ends SIGNOFF FAIL on
+the design rules (fill density and one seal ring marker), the missing run
+record and one crossing entry since added; the mutant bar is open. The clk
+tree's falling-edge insertion misses the specification's 3.5 ns. Every miss
+stands in `signoff/pending` with its figure, and the list below gives each. RTL freeze is declared: from here an RTL
 change needs a reason from a report, a review or a failing test.
 
 ## Targets
@@ -42,6 +44,8 @@ change needs a reason from a report, a review or a failing test.
 | Scan chains | 8, pix_data to res_data | 8 of 1,005 to 1,006 flops, every one shifts | `make scan_sim`, 941013e |
 | Coverage | 90% lines and branches | passed | sign-off coverage, d1f9da9 |
 | Mutants | 26 of 30, 14 of 20 | **23 of 30**, 15 of 20 (missed) | sign-off mutants, d1f9da9 |
+| LVS | clean | 27 of 27 items | runs/007, a5de6c8 |
+| DRC, main deck with density | clean | **fill density (Activ, GatPoly, Metal1 to Metal5 windows) and one seal ring marker** | runs/007, a5de6c8 |
 
 The sign-off's whole run from a clean checkout (`make signoff`) is recorded in
 `runs/007-signoff.rst` with its verdict and failing items.
@@ -95,10 +99,13 @@ a link to a cache folder.
   passes with it.
 - Activ and GatPoly are unfilled (22.8% against 35%, 5.9% against 15%): fill
   may not lie over cells and the rows are full, so it needs a filler cell that
-  carries both layers.
+  carries both layers. The tiled metal fill leaves 2 to 7 of the 800 um
+  windows of each of Metal1 to Metal5 under 25%, and one structure lies outside
+  the seal ring boundary.
+- The sign-off's run record (`runs/signoff.csv`) has not been written yet.
 - The mutant check catches 23 of 30 over all modules against 26. The seven
   survivors change nothing that the pins show under the specification; each is
-  explained in `tb/pending`.
+  explained in `signoff/pending`.
 - The two soft reset bits are ORed before their synchronizer into pix_clk, so a
   write that clears one and sets the other can glitch it; at worst the
   receiver's soft clear drops for one pix_clk cycle while it is still held.
