@@ -4,6 +4,7 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
 set touched {}
 
 proc nets_of {inst_name} {
@@ -53,8 +54,160 @@ foreach {inst_name master} {_59509_ sg13g2_inv_4 remap2493 sg13g2_a21oi_2} {
     puts "eco: $inst_name is now $master"
 }
 
+# Clock leaf delays on extracted wires
+# The tree's balance works from placement estimates; on the sign-off's extracted
+# wires the registers of clk spread 0.652 ns (run 010). flow/clock_leaf_delays.txt,
+# written by scripts/clock_leaf_eco.tcl from that layout and its SPEF, puts a
+# short chain of buffers or delay cells ahead of each early leaf's driver. Room
+# for each cell comes from the decaps nearest its driver.
+set leaf_table [file join [file dirname [info script]] clock_leaf_delays.txt]
+set eco_cells [list _59509_ remap2493]
+set decap_bins [dict create]
+set decap_bin_size 20.0
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+        lassign [$inst getLocation] x y
+        dict lappend decap_bins [list $y [expr {int($x / $dbu / $decap_bin_size)}]] $inst
+    }
+}
+set rows_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set rows_bottom [tcl::mathfunc::min {*}[lmap row [$block getRows] {lindex [$row getOrigin] 1}]]
+
+# The origin of the row nearest a height
+proc row_of {y} {
+    return [expr {$::rows_bottom + round(($y - $::rows_bottom) / double($::rows_height)) * $::rows_height}]
+}
+
+# Takes out the decaps nearest x y, first in its own row and the rows beside it,
+# then further out, until they free twice a cell's width
+proc make_room {x y width} {
+    set bin [expr {int($x / $::dbu / $::decap_bin_size)}]
+    set freed 0
+    for {set reach 1} {$reach <= 6 && $freed < 2 * $width} {incr reach} {
+        set candidates {}
+        for {set row_offset -$reach} {$row_offset <= $reach} {incr row_offset} {
+            set row_y [expr {$y + $row_offset * $::rows_height}]
+            for {set bin_offset -$reach} {$bin_offset <= $reach} {incr bin_offset} {
+                set key [list $row_y [expr {$bin + $bin_offset}]]
+                if {![dict exists $::decap_bins $key]} {
+                    continue
+                }
+                foreach inst [dict get $::decap_bins $key] {
+                    lassign [$inst getLocation] decap_x decap_y
+                    lappend candidates [list [expr {abs($decap_x - $x) + 2 * abs($decap_y - $y)}] $inst $key]
+                }
+            }
+        }
+        foreach entry [lsort -integer -index 0 $candidates] {
+            if {$freed >= 2 * $width} {
+                break
+            }
+            lassign $entry distance inst key
+            incr freed [[$inst getMaster] getWidth]
+            dict set ::decap_bins $key [lsearch -all -inline -not -exact [dict get $::decap_bins $key] $inst]
+            odb::dbInst_destroy $inst
+            incr ::decaps_removed
+        }
+    }
+    if {$freed < 2 * $width} {
+        error "eco: no room for a clock leaf cell at [expr {$x / $::dbu}] [expr {$y / $::dbu}]"
+    }
+}
+
+set decaps_removed 0
+# Room for the cells that the edits above added or widened, so that they move
+# only as far as the nearest taken-out decap
+set widened {}
+foreach inst [$block getInsts] {
+    if {[string match pixel_reset_delay_* [$inst getName]] || [$inst getName] in {_59509_ remap2493}} {
+        lappend widened $inst
+    }
+}
+foreach inst $widened {
+    lassign [$inst getLocation] x y
+    make_room $x [row_of $y] [[$inst getMaster] getWidth]
+}
+set leaf_cells 0
+set leaf_rows 0
+set table [open $leaf_table]
+while {[gets $table line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+        continue
+    }
+    set fields [split [lindex [split $line ";"] 0] " "]
+    set fields [lsearch -all -inline -not -exact $fields ""]
+    set driver_name [lindex $fields 0]
+    set chain [lrange $fields 1 end]
+    set driver [$block findInst $driver_name]
+    if {$driver eq "NULL" || [llength $chain] == 0} {
+        error "eco: clock leaf table line not understood: $line"
+    }
+    set input [$driver findITerm [expr {[string match sg13g2_*lgcp_* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+    lappend touched [$input getNet]
+    lassign [$driver getLocation] x y
+    # The tree's cells are kept from repair; the chain joins them so
+    set kept [$driver isDoNotTouch]
+    $driver setDoNotTouch 0
+    foreach cell $chain {
+        set master [$db findMaster $cell]
+        if {$master eq "NULL"} {
+            error "eco: no cell $cell in the clock leaf table"
+        }
+        make_room $x $y [$master getWidth]
+        set name clock_leaf_$leaf_cells
+        set inst [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block ${name}_clock]
+        $net setSigType CLOCK
+        set source [$input getNet]
+        $input disconnect
+        [$inst findITerm A] connect $source
+        [$inst findITerm X] connect $net
+        $input connect $net
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        $inst setDoNotTouch $kept
+        lappend eco_cells $name
+        set input [$inst findITerm A]
+        incr leaf_cells
+    }
+    $driver setDoNotTouch $kept
+    incr leaf_rows
+}
+close $table
+puts "eco: $leaf_cells cells ahead of $leaf_rows clock leaves, $decaps_removed decaps taken out"
+
+# Only the ECO's own cells move in legalisation
+# (insert_buffer numbers the names that it is given)
+set free_cells [dict create]
+foreach name $eco_cells {
+    dict set free_cells $name 1
+}
+set locked {}
+set free_places [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+        continue
+    }
+    if {[dict exists $free_cells [$inst getName]] || [string match pixel_reset_delay_* [$inst getName]]} {
+        dict set free_places $inst [$inst getLocation]
+    } else {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 connect_supplies
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+dict for {inst place} $free_places {
+    lassign $place x y
+    lassign [$inst getLocation] new_x new_y
+    set moved [expr {(abs($new_x - $x) + abs($new_y - $y)) / double($dbu)}]
+    if {$moved > 10.0} {
+        puts [format "eco: %s moved %.1f um in legalisation" [$inst getName] $moved]
+    }
+}
 check_placement -verbose
 
 foreach net [lsort -unique $touched] {
