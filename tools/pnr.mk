@@ -21,9 +21,11 @@ STAGE_SCRIPTS_cts       := corners cts
 STAGE_SCRIPTS_shift     := corners shift_hold
 STAGE_SCRIPTS_route     := corners route row_fill
 STAGE_SCRIPTS_final     := corners finish eco
+# and its data: the clock leaf table that the ECO applies
+STAGE_DATA_final        := flow/clock_leaf_delays.txt
 
 $(STAMPS)/flow_%.sha: FORCE
-	@scripts/content_stamp.sh $@ flow/settings.tcl $(patsubst %,flow/%.tcl,$(STAGE_SCRIPTS_$*))
+	@scripts/content_stamp.sh $@ flow/settings.tcl $(patsubst %,flow/%.tcl,$(STAGE_SCRIPTS_$*)) $(STAGE_DATA_$*)
 
 # A failed stage leaves no outputs behind, so make never takes them for done
 define run_stage
