@@ -37,10 +37,13 @@ $(VIEW_OUT)/$(DESIGN)_pads.rst: $(OUT)/6_final.def scripts/pad_list.py
 	python3 scripts/pad_list.py $(OUT)/6_final.def $(PAD_LEFS) --output $@
 
 # The clock tree check exits 1 on a miss, which the report states; any other end,
-# or a log without the verdict, is a failure
-$(VIEW_OUT)/$(DESIGN)_clock_tree.rpt: $(OUT)/6_final.def scripts/check_clock_tree.tcl constraints/func.sdc flow/settings.tcl $(VIEW_FILES)
+# or a log without the verdict, is a failure. It reads the slow SPEF of a sign-off
+# run of this layout (SIGNOFF_RUN), as the layout checks do.
+$(VIEW_OUT)/$(DESIGN)_clock_tree.rpt: $(OUT)/6_final.def scripts/check_clock_tree.tcl constraints/func.sdc flow/settings.tcl $(VIEW_FILES) \
+        $(SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef
 	@mkdir -p $(@D) $(LOGS)
 	CHECK_DEF=$(OUT)/6_final.def SDC_FILE=constraints/func.sdc VIEW_DIR=views \
+	    SPEF_FILE=$(SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef \
 	    openroad -exit -no_init scripts/check_clock_tree.tcl > $(LOGS)/views_clock_tree.log 2>&1; status=$$?; \
 	if { [ $$status -eq 0 ] && grep -q "^clock tree check: passed" $(LOGS)/views_clock_tree.log; } || \
 	   { [ $$status -eq 1 ] && grep -q "^clock tree check: [0-9]* failures" $(LOGS)/views_clock_tree.log; }; then \
