@@ -535,7 +535,20 @@ pad at slow (run 010).
 
 The balance works from placement estimates. On the extracted wires of the
 routed layout the clk registers spread by 0.65 ns, against 0.42 ns on the
-estimates, which misses the 0.5 ns target (listed in ``signoff/pending``).
+estimates (run 010): extraction moves the leaves unevenly. The last step is
+therefore an ECO on the routed database, from the sign-off's extracted arrivals
+of that layout. ``scripts/clock_leaf_eco.tcl`` puts a chain of buffers ahead of
+each leaf whose earliest register is more than 0.45 ns ahead of the latest
+register, chosen one leaf at a time on the extracted wires, and held back where
+a leaf's hold slack would fall under 0.03 ns at slow or fast. It writes
+``flow/clock_leaf_delays.txt`` (302 ``sg13g2_buf_1`` ahead of 286 leaves), and
+the final stage's ECO (``flow/eco.tcl``) applies it: each cell takes the room of
+the decaps nearest its driver, and only the ECO's cells move. On the sign-off's
+extraction of the new layout the clk registers arrive 1.902 to 2.352 ns after
+the pad, a spread of 0.450 ns, as the table predicted. The table belongs to the
+layout that it was read from: a change of the flow ahead of the final stage
+calls for the generator to be run again on the new routed layout and its
+sign-off SPEF.
 
 Floorplan
 ---------

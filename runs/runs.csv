@@ -15,3 +15,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 009-signoff-5da6789,2026-12-21,5da6789,signoff,,,,0,,,"slack 42/42 and clocks 16/16, but equiv and rtl fail: res_phase_q hung early on a rising tree net"
 009-signoff-df5edd1,2026-12-21,df5edd1,signoff,-0.078,-0.138,-0.722,0,,,"equiv and rtl pass; setup miss on the correlator statistics, removal miss in shift on the pixel reset synchronizer; fill too close to the SRAMs"
 010-eco-signoff,2026-12-21,c894546,signoff,0.181,0,0.016,0,0,1077344,"ECO (two reset delay cells, two resized adder cells) and whole sign-off: 27 passed; drc and record fail only on stale pending rows (clean deck, record written); mutants open; clk spread 0.65 ns on extracted wires"
+011-clock-leaf-eco,2026-12-22,e97eee4,signoff,0.215,0,0.017,0,0,1079535,"clock leaf ECO (302 buffers ahead of 286 early leaves) and whole sign-off from a clean checkout: SIGNOFF OPEN, 28 passed, mutants open; clk spread 0.450 ns on extracted wires; utilization 54.0095%, 0.0095 points over the floorplan check's bar"
