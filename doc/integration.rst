@@ -104,7 +104,9 @@ summary gives:
 - In functional mode, the clocks, the monitor's inputs and outputs against its
   Liberty figures, and the result port phase (see Board).
 - At slow in functional mode, the output of ``scripts/check_clock_tree.tcl`` on
-  the final DEF, which ``make views`` also keeps as ``kauri_trn_clock_tree.rpt``.
+  the final DEF and the slow SPEF of the sign-off run of that layout
+  (``SIGNOFF_RUN``), which ``make views`` also keeps as
+  ``kauri_trn_clock_tree.rpt``.
 
 The last line says how many items were missed, and a list of them comes before
 it.
@@ -155,9 +157,8 @@ The monitor is a black box from the mixed-signal team, with no layout of its
 own in the GDS. Its LEF abstract, Liberty at the three corners and behavioral
 model in ``views/`` were written from the team's figures. The table gives each
 figure, what the views hold for it and how the layout and timing hold to it.
-The report lines quoted are from the views of the run 007 layout, before the
-clock trees were rebuilt, except the monitor's placed box, which is the final
-layout's.
+The report lines quoted are from the hand-off run of the final layout
+(run 011, commit e97eee4, recorded in ``runs/011-clock-leaf-eco.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -190,14 +191,16 @@ layout's.
      - START and SEL, ``setup_rising`` 3.0 and ``hold_rising`` 1.0 against CLK
        at every corner
      - Timing summary, func, monitor inputs: library 3.000 and 1.000 ns,
-       27.2 ns setup slack at slow and 32.5 ns hold slack at fast.
+       27.29 ns setup slack at slow (SEL) and 32.54 ns hold slack at fast
+       (START).
    * - 12-bit code and done valid 6.0 ns after the clock
      - CODE[11:0] and DONE, ``rising_edge`` arcs of 6.0 ns at every corner, with
        the output transitions of an ``sg13g2_buf_2``. The model's code is 12
        bits wide.
      - Timing summary, func, monitor outputs: clock to output 6.300 ns late
-       and 5.700 ns early (the 5% derates), 23.0 ns setup slack at slow into
-       the capture on the falling edge of mon_clk.
+       and 5.700 ns early (the 5% derates), 23.03 ns setup slack at slow into
+       the capture on the falling edge of mon_clk (DONE), 39.07 ns hold slack
+       at fast.
    * - AVDD and AVSS at 1.2 V
      - AVDD as power and AVSS as ground in both views. The Liberty maps AVDD
        to the corner's core voltage, 1.08, 1.2 and 1.32 V.
@@ -278,7 +281,7 @@ Both modes' constraints give the board the same driver and load:
 
    * - Item
      - Constraint
-     - On the current layout
+     - Measured (run 007 views; the pads and the board load have not changed since)
    * - Every input
      - driven by an ``sg13g2_buf_4``
      - 0.31 to 0.40 ns transition at the pin at slow, 0.13 to 0.16 ns at fast
@@ -307,7 +310,7 @@ after those of res_clk, and the constraints time the port from those edges
 with both clocks propagated. The timing summaries of functional mode measure
 the real edges on the routed layout, from the timer's propagated arrivals.
 
-.. list-table:: Rising edges after the rising edge of res_clk (ns, earliest and latest arrivals)
+.. list-table:: Rising edges after the rising edge of res_clk (ns, earliest and latest arrivals; run 011)
    :header-rows: 1
 
    * - Where
@@ -316,29 +319,31 @@ the real edges on the routed layout, from the timer's propagated arrivals.
      - Fast
    * - res_phase_clk and res_clk where they are made (sampler mux against
        divider output)
-     - 5.58, 5.73
-     - 5.03, 5.12
-     - 4.69, 4.75
+     - 4.62, 4.67
+     - 4.44, 4.48
+     - 4.35, 4.37
    * - res_phase_clk at the port registers against res_clk at the pad pin of
        ``u_pad_res_clk``
-     - 2.14, 1.91
-     - 2.98, 2.83
-     - 3.27, 3.17
+     - 1.55, 1.22
+     - 2.48, 2.26
+     - 2.95, 2.80
    * - result data at the result pads against res_clk at its pad pin
-     - 5.68, 6.20
-     - 4.92, 5.41
-     - 4.53, 4.96
+     - 4.20, 5.41
+     - 4.13, 4.92
+     - 4.10, 4.66
 
-Where the two clocks are made, res_phase_clk comes 0.5 to 1.6 ns later than a
+Where the two clocks are made, res_phase_clk comes 0.2 to 0.5 ns later than a
 quarter period. The falling clk edge crosses the clk pad slower than the rising
 one, and the sampling flop and the test mux add their own delay. At its pad
-pin, res_clk has already passed its output pad into 5 pF (3.7 to 4.2 ns after
+pin, res_clk has already passed its output pad into 5 pF (3.0 to 3.7 ns after
 its divider at slow), while res_phase_clk is measured at the registers, before
-the data's own pads. That is why it appears only 1.9 to 3.3 ns after res_clk
-there. The receiver sees the third row. The data changes 4.5 to 6.2 ns after
+the data's own pads. That is why it appears only 1.2 to 3.0 ns after res_clk
+there. The receiver sees the third row. The data changes 4.1 to 5.4 ns after
 res_clk rises at the pins, where the interface gives a quarter period, 4.17 ns.
 That is well inside the receiver's window, which the port budgets give as no
-change before 1.5 ns after the edge and valid 7.0 ns before the next one.
+change before 1.5 ns after the edge and valid 7.0 ns before the next one. In
+run 007, before the clock trees were rebuilt, the data changed 4.5 to 6.2 ns
+after res_clk.
 
 SPI after reset
 ~~~~~~~~~~~~~~~

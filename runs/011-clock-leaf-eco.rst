@@ -124,3 +124,50 @@ Before and after
    * - DRC, LVS
      - clean, 27/27
      - clean, 27/27
+
+Hand-off run
+------------
+
+``make views THREADS=8`` in the same checkout, fast-forwarded to ca7c5b1 (the
+hand-off clock tree report then reads the sign-off's slow SPEF; nothing ahead
+of the views changed, so the layout was not rebuilt). It wrote all 21 files of
+the integration notes' Hand-off table into ``build/kauri_trn/views/``:
+``kauri_trn.gds`` (154 MB), ``kauri_trn.lef``, ``kauri_trn.v``, Liberty and SPEF
+at slow, typical and fast, the two SDCs, the pad list, six timing summaries, the
+clock tree report and the IR report. Excerpts:
+
+.. code-block:: text
+
+   timing summary: func slow_1p08V_125C, nothing missed
+   timing summary: func typ_1p20V_25C, nothing missed
+   timing summary: func fast_1p32V_m40C, nothing missed
+   timing summary: shift slow_1p08V_125C, nothing missed
+   timing summary: shift typ_1p20V_25C, nothing missed
+   timing summary: shift fast_1p32V_m40C, nothing missed
+
+   func slow:  setup  0.128  0  u_core.u_correlator.stats_wsq[23]$_DFFE_PP0P_/D
+               hold   0.086  0  u_core.u_line_buffer.u_lane_2.u_macro/A_DIN[13]
+   func fast:  hold   0.008  0  u_core.u_line_buffer.u_lane_2.u_macro/A_DIN[13]
+   shift slow: setup  0.493  0  u_core.u_spi_slave.miso_q$_DFF_NP0_/SCE (from scan_en)
+
+   pix_data pix_fv pix_lv map_sel  input max   rise pix_clk   4.5   4.500   pix_data[1]  1.221   5.721   met
+   res_data res_valid res_last     output max  rise res_clk   7.0   7.000   res_data[7]  3.098  10.098   met
+   res_data res_valid res_last     output min  rise res_clk  -1.5  -1.500   res_last     1.986  -3.486   met
+   spi_miso                        output max  rise spi_sclk  12   12.000   spi_miso     5.765  17.765   met
+
+   res_phase_clk after res_clk, where both are made                4.619          4.672
+   result data after res_clk, both at the pads                     4.199          5.405
+
+   VDD   power   1.2  235735  30  4.01  DECAP_192_3215/VDD  Metal1  1899.37, 1084.26  met
+   VSS   ground  0    235723  30  3.82  _37547_/VSS         Metal1  2224.32, 1572.19  met
+   AVDD  power   1.2  5       24  2.36  u_monitor/AVDD      Metal1  2570.32, 499.32   met
+   AVSS  ground  0    5       24  2.03  u_monitor/AVSS      Metal1  2750.32, 499.32   met
+   Largest current of a strap segment: AVDD 3.00 mA, AVSS 3.00 mA.
+   ir report: 4 nets, nothing over its limit
+
+The summaries time the views' own extraction (the flow's rules, capacitance
+scaled by 1.12 and 0.88 at slow and fast), which reads setup 0.09 ns and hold
+0.01 ns more pessimistic than the sign-off's. Quoting the same layout, the
+result data leave the pads 4.2 to 5.4 ns after res_clk at slow, against a
+quarter period of 4.17 ns: this is the routed layout's figure of the
+res_phase_clk phase.
