@@ -537,15 +537,22 @@ The balance works from placement estimates. On the extracted wires of the
 routed layout the clk registers spread by 0.65 ns, against 0.42 ns on the
 estimates (run 010): extraction moves the leaves unevenly. The last step is
 therefore an ECO on the routed database, from the sign-off's extracted arrivals
-of that layout. ``scripts/clock_leaf_eco.tcl`` puts a chain of buffers ahead of
-each leaf whose earliest register is more than 0.45 ns ahead of the latest
-register, chosen one leaf at a time on the extracted wires, and held back where
-a leaf's hold slack would fall under 0.03 ns at slow or fast. It writes
-``flow/clock_leaf_delays.txt`` (302 ``sg13g2_buf_1`` ahead of 286 leaves), and
-the final stage's ECO (``flow/eco.tcl``) applies it: each cell takes the room of
-the decaps nearest its driver, and only the ECO's cells move. On the sign-off's
-extraction of the new layout the clk registers arrive 1.902 to 2.352 ns after
-the pad, a spread of 0.450 ns, as the table predicted. The table belongs to the
+of that layout. ``scripts/clock_leaf_eco.tcl`` delays each leaf whose earliest
+register is more than 0.45 ns ahead of the latest register, choosing one leaf
+at a time on the extracted wires among a chain of buffers or delay cells ahead
+of the leaf's driver and, where the driver is a buffer, a smaller driver with or
+without such a chain. Of the edits that bring a leaf into the window it takes
+the one that adds the least area, so long as the leaf's clock slew stays within
+the worst slew already on clk's registers (0.205 ns at slow) and its hold slack
+does not fall under 0.03 ns at slow or fast. It writes
+``flow/clock_leaf_delays.txt``: 286 leaves, of which 61 get a smaller driver
+(``sg13g2_buf_2`` in place of 55 ``sg13g2_buf_16`` and 6 ``sg13g2_buf_4``), and
+305 cells ahead of drivers. The final stage's ECO (``flow/eco.tcl``) applies it: each new cell
+takes the room of the decaps nearest its driver, and only the ECO's cells move.
+On the sign-off's extraction of the new layout the clk registers arrive 1.902
+to 2.352 ns after the pad, a spread of 0.450 ns, as the table predicted, and
+utilization stays at 53.97%. A first table of 302 buffers alone (run 011) took
+utilization to 54.0095%, over the floorplan's one-point bar. The table belongs to the
 layout that it was read from: a change of the flow ahead of the final stage
 calls for the generator to be run again on the new routed layout and its
 sign-off SPEF.

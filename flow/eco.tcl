@@ -57,9 +57,10 @@ foreach {inst_name master} {_59509_ sg13g2_inv_4 remap2493 sg13g2_a21oi_2} {
 # Clock leaf delays on extracted wires
 # The tree's balance works from placement estimates; on the sign-off's extracted
 # wires the registers of clk spread 0.652 ns (run 010). flow/clock_leaf_delays.txt,
-# written by scripts/clock_leaf_eco.tcl from that layout and its SPEF, puts a
-# short chain of buffers or delay cells ahead of each early leaf's driver. Room
-# for each cell comes from the decaps nearest its driver.
+# written by scripts/clock_leaf_eco.tcl from that layout and its SPEF, makes each
+# early leaf's driver smaller where it is a buffer, or puts a short chain of
+# buffers ahead of it. Room for each new cell comes from the decaps nearest its
+# driver.
 set leaf_table [file join [file dirname [info script]] clock_leaf_delays.txt]
 set eco_cells [list _59509_ remap2493]
 set decap_bins [dict create]
@@ -129,6 +130,7 @@ foreach inst $widened {
 }
 set leaf_cells 0
 set leaf_rows 0
+set leaf_resized 0
 set table [open $leaf_table]
 while {[gets $table line] >= 0} {
     if {[string match "#*" $line] || [string trim $line] eq ""} {
@@ -148,6 +150,23 @@ while {[gets $table line] >= 0} {
     # The tree's cells are kept from repair; the chain joins them so
     set kept [$driver isDoNotTouch]
     $driver setDoNotTouch 0
+    # A smaller driver in the same place: its pins move, so both its nets are
+    # wired again. A chain may follow.
+    if {[string index [lindex $chain 0] 0] eq "="} {
+        set master [$db findMaster [string range [lindex $chain 0] 1 end]]
+        if {$master eq "NULL"} {
+            error "eco: clock leaf table line not understood: $line"
+        }
+        $driver swapMaster $master
+        lappend touched {*}[nets_of $driver_name]
+        incr leaf_resized
+        set chain [lrange $chain 1 end]
+        if {[llength $chain] == 0} {
+            $driver setDoNotTouch $kept
+            incr leaf_rows
+            continue
+        }
+    }
     foreach cell $chain {
         set master [$db findMaster $cell]
         if {$master eq "NULL"} {
@@ -174,7 +193,7 @@ while {[gets $table line] >= 0} {
     incr leaf_rows
 }
 close $table
-puts "eco: $leaf_cells cells ahead of $leaf_rows clock leaves, $decaps_removed decaps taken out"
+puts "eco: $leaf_rows clock leaves delayed, $leaf_resized drivers made smaller, $leaf_cells cells ahead of drivers; $decaps_removed decaps taken out"
 
 # Only the ECO's own cells move in legalisation
 # (insert_buffer numbers the names that it is given)

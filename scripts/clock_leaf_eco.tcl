@@ -1,13 +1,15 @@
-# Generator of flow/clock_leaf_delays.txt, the delay cells that the final stage's
-# ECO puts ahead of early clk leaves. It reads a routed DEF and the SPEF that a
+# Generator of flow/clock_leaf_delays.txt, the edits that the final stage's ECO
+# makes to early clk leaves. It reads a routed DEF and the SPEF that a
 # sign-off run extracted from it, one corner a session, slow first:
 #   LEAF_CORNER=slow LEAF_DEF=... LEAF_SPEF=.../slow_1p08V_125C.spef LEAF_SOURCE="run, commit" \
 #       LEAF_TABLE=flow/clock_leaf_delays.txt openroad -exit -no_init scripts/clock_leaf_eco.tcl
 #   LEAF_CORNER=fast LEAF_DEF=... LEAF_SPEF=.../fast_1p32V_m40C.spef \
 #       LEAF_TABLE=flow/clock_leaf_delays.txt openroad -exit -no_init scripts/clock_leaf_eco.tcl
 # At slow, each leaf of clk's registers whose earliest active edge is ahead of the
-# window's low end gets the shortest chain of cells that brings it into the
-# window, tried one leaf at a time on the extracted wires (the new nets are short
+# window's low end gets the least edit that brings it into the window: a smaller
+# driver where the driver is a buffer (which gives back area) and the leaf's clock
+# slew stays within the worst of the registers, else the shortest chain of cells
+# ahead of it, tried one leaf at a time on the extracted wires (the new nets are short
 # and carry no wire). The window's low end follows from the latest register: the
 # spread target of the plan's Clocking section less a margin for the wires that
 # the ECO reroutes. At both corners a chain is held back where it would take the
@@ -20,6 +22,9 @@ set reroute_margin 0.05
 # A chain may not bring the hold slack of its leaf's registers, at either corner,
 # under this or under what it was
 set hold_floor 0.03
+# A buffer that drives a leaf may be made as small as these, largest first; the
+# leaf's clock slew may then not pass the worst clock slew of clk's registers
+set resize_sizes {8 4 2}
 # Chains tried, shortest delay first
 set chains {
     {sg13g2_buf_1}
@@ -69,6 +74,7 @@ report_worst_slack -max
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
 set period [get_property [get_clocks clk] period]
 set pad(rise) [get_property [get_pins u_pad_clk/pad] arrival_max_rise]
 set pad(fall) [expr {[get_property [get_pins u_pad_clk/pad] arrival_max_fall] - $period / 2.0}]
@@ -212,6 +218,84 @@ proc remove_chain {driver_inst cells} {
     }
 }
 
+# An edit is a chain of cells ahead of the driver, led by "=CELL" where the
+# driver is also resized to CELL. Returns what undo_edit needs.
+proc apply_edit {driver_inst edit} {
+    set old {}
+    if {[string index [lindex $edit 0] 0] eq "="} {
+        set old [[$driver_inst getMaster] getName]
+        set keep [$driver_inst isDoNotTouch]
+        $driver_inst setDoNotTouch 0
+        $driver_inst swapMaster [$::db findMaster [string range [lindex $edit 0] 1 end]]
+        $driver_inst setDoNotTouch $keep
+        set edit [lrange $edit 1 end]
+    }
+    set cells {}
+    if {[llength $edit] > 0} {
+        set cells [insert_chain $driver_inst $edit]
+    }
+    return [list $old $cells]
+}
+
+proc undo_edit {driver_inst undo} {
+    lassign $undo old cells
+    if {[llength $cells] > 0} {
+        remove_chain $driver_inst $cells
+    }
+    if {$old ne {}} {
+        set keep [$driver_inst isDoNotTouch]
+        $driver_inst setDoNotTouch 0
+        $driver_inst swapMaster [$::db findMaster $old]
+        $driver_inst setDoNotTouch $keep
+    }
+}
+
+# Edits tried for a driver: the chains, and where the driver is a buffer, each
+# smaller size of it alone and with each chain
+proc edits_for {driver_cell} {
+    set edits $::chains
+    if {[regexp {^sg13g2_buf_([0-9]+)$} $driver_cell -> size]} {
+        foreach smaller $::resize_sizes {
+            if {$smaller < $size} {
+                lappend edits [list =sg13g2_buf_$smaller]
+                foreach chain $::chains {
+                    lappend edits [concat =sg13g2_buf_$smaller $chain]
+                }
+            }
+        }
+    }
+    return $edits
+}
+
+# Area that an edit adds to a driver of a cell (negative where it gives back)
+proc edit_area {driver_cell edit} {
+    set area 0.0
+    set from [$::db findMaster $driver_cell]
+    foreach cell $edit {
+        if {[string index $cell 0] eq "="} {
+            set to [$::db findMaster [string range $cell 1 end]]
+            set area [expr {$area + ([$to getWidth] * [$to getHeight] - [$from getWidth] * [$from getHeight]) / double($::dbu * $::dbu)}]
+        } else {
+            set master [$::db findMaster $cell]
+            set area [expr {$area + [$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)}]
+        }
+    }
+    return $area
+}
+
+# Worst slew at a leaf's register clock pins
+proc leaf_slew {net_name} {
+    set worst 0.0
+    foreach pin [dict get $::leaves $net_name] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq ""} {
+            error "leaf: no slew at [get_full_name $pin]"
+        }
+        set worst [expr {max($worst, $slew)}]
+    }
+    return $worst
+}
+
 # At the fast corner: the table's chains in place, each leaf's hold slack with
 # its chain against without it; a chain that takes it under the floor is cut back
 # to the longest shorter chain that keeps it, and the table is written again
@@ -251,9 +335,12 @@ if {$corner eq "fast" || [info exists ::env(LEAF_CHECK)]} {
         dict set before [lindex $row 2] [leaf_hold [lindex $row 2]]
     }
     set placed [dict create]
+    set original [dict create]
     foreach row $table_rows {
         lassign $row driver_name chain net_name
-        dict set placed $driver_name [insert_chain [$block findInst $driver_name] $chain]
+        set driver_inst [$block findInst $driver_name]
+        dict set original $driver_name [[$driver_inst getMaster] getName]
+        dict set placed $driver_name [apply_edit $driver_inst $chain]
     }
     report_worst_slack -min
     foreach row $table_rows {
@@ -262,17 +349,18 @@ if {$corner eq "fast" || [info exists ::env(LEAF_CHECK)]} {
         set bar [expr {min($hold_floor, [dict get $before $net_name])}]
         set hold [leaf_hold $net_name]
         if {$hold < $bar} {
-            remove_chain $driver_inst [dict get $placed $driver_name]
+            undo_edit $driver_inst [dict get $placed $driver_name]
+            # The edit that keeps the floor and brings the leaf latest
             set kept {}
-            foreach candidate $chains {
-                if {$candidate eq $chain} {
-                    break
-                }
-                set cells [insert_chain $driver_inst $candidate]
+            set kept_first -1
+            foreach candidate [edits_for [dict get $original $driver_name]] {
+                set undo [apply_edit $driver_inst $candidate]
                 set candidate_hold [leaf_hold $net_name]
-                remove_chain $driver_inst $cells
-                if {$candidate_hold >= $bar} {
+                lassign [leaf_range $net_name] candidate_first candidate_last
+                undo_edit $driver_inst $undo
+                if {$candidate_hold >= $bar && $candidate_first > $kept_first} {
                     set kept $candidate
+                    set kept_first $candidate_first
                 }
             }
             puts [format "leaf: %s hold %.3f ns at fast with %s, cut to {%s}" $net_name $hold $chain $kept]
@@ -280,7 +368,7 @@ if {$corner eq "fast" || [info exists ::env(LEAF_CHECK)]} {
             if {$kept eq {}} {
                 continue
             }
-            dict set placed $driver_name [insert_chain $driver_inst $kept]
+            dict set placed $driver_name [apply_edit $driver_inst $kept]
             set chain $kept
             set new_first -1
             set new_last -1
@@ -312,6 +400,12 @@ if {$corner eq "fast" || [info exists ::env(LEAF_CHECK)]} {
     puts "leaf: table written to $::env(LEAF_TABLE)"
     exit 0
 }
+
+set slew_bar 0.0
+dict for {net_name pins} $leaves {
+    set slew_bar [expr {max($slew_bar, [leaf_slew $net_name])}]
+}
+puts [format "leaf: worst clock slew of clk's registers %.3f ns, the bar for resized drivers" $slew_bar]
 
 # Passes over the leaves until none is early: a chain takes load off its parent
 # net, so that the leaf's siblings come earlier and a later pass takes them too
@@ -349,39 +443,53 @@ for {set pass 1} {$pass <= 4} {incr pass} {
         }
         set driver_name [$driver_inst getName]
         if {[dict exists $chain_of $driver_name]} {
-            remove_chain $driver_inst [lindex [dict get $chain_of $driver_name] 1]
+            undo_edit $driver_inst [lindex [dict get $chain_of $driver_name] 1]
             dict unset chain_of $driver_name
+            set driver_cell [[$driver_inst getMaster] getName]
         }
-        # The shortest chain that reaches the window without passing the latest
-        # register; failing that, the one that comes nearest
+        # Of the edits that reach the window without passing the latest
+        # register, the hold floor or the slew bar, the one that adds the least
+        # area, and of those the least delay; failing all, the one that comes
+        # nearest the window
         set chosen {}
-        set best_first -1
+        set chosen_area {}
+        set chosen_first {}
+        set nearest {}
+        set nearest_first -1
         set hold_bar [expr {min($hold_floor, [leaf_hold $net_name])}]
-        foreach chain $chains {
-            set cells [insert_chain $driver_inst $chain]
+        foreach edit [edits_for $driver_cell] {
+            set undo [apply_edit $driver_inst $edit]
             lassign [leaf_range $net_name] new_first new_last
             set new_hold [leaf_hold $net_name]
-            remove_chain $driver_inst $cells
-            if {$new_last > $latest || $new_hold < $hold_bar} {
-                if {$new_hold < $hold_bar} {
-                    puts [format "leaf: %s stops at hold slack %.3f ns with %s" $net_name $new_hold $chain]
+            set new_slew [leaf_slew $net_name]
+            undo_edit $driver_inst $undo
+            if {$new_slew > $slew_bar || $new_last > $latest || $new_hold < $hold_bar} {
+                continue
+            }
+            if {$new_first < $low} {
+                if {$new_first > $nearest_first} {
+                    set nearest $edit
+                    set nearest_first $new_first
                 }
-                break
+                continue
             }
-            if {$new_first > $best_first} {
-                set chosen $chain
-                set best_first $new_first
-            }
-            if {$new_first >= $low} {
-                break
+            set area [edit_area $driver_cell $edit]
+            if {$chosen eq {} || $area < $chosen_area - 1e-6
+                || (abs($area - $chosen_area) <= 1e-6 && $new_first < $chosen_first)} {
+                set chosen $edit
+                set chosen_area $area
+                set chosen_first $new_first
             }
         }
         if {$chosen eq {}} {
-            puts "leaf: $net_name has no chain that keeps it before the latest register"
+            set chosen $nearest
+        }
+        if {$chosen eq {}} {
+            puts "leaf: $net_name has no edit that keeps it before the latest register"
             dict set skipped $net_name 1
             continue
         }
-        dict set chain_of $driver_name [list $chosen [insert_chain $driver_inst $chosen] $net_name $first]
+        dict set chain_of $driver_name [list $chosen [apply_edit $driver_inst $chosen] $net_name $first]
         incr changed
     }
     puts "leaf: pass $pass changed $changed leaves"
@@ -391,11 +499,17 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 }
 set rows {}
 set cell_count 0
+set resized 0
 dict for {driver_name entry} $chain_of {
     lassign $entry chain cells net_name first
     lassign [leaf_range $net_name] new_first new_last
     lappend rows [list $driver_name $chain $net_name $first $new_first $new_last]
-    incr cell_count [llength $chain]
+    if {[string index [lindex $chain 0] 0] eq "="} {
+        incr resized
+        incr cell_count [expr {[llength $chain] - 1}]
+    } else {
+        incr cell_count [llength $chain]
+    }
 }
 set skipped [dict size $skipped]
 
@@ -406,15 +520,16 @@ dict for {net_name pins} $leaves {
 }
 set new_latest [tcl::mathfunc::max {*}$all_values]
 set new_earliest [tcl::mathfunc::min {*}$all_values]
-puts [format "leaf: %d leaves delayed with %d cells, %d left as they are; insertion %.3f to %.3f ns, spread %.3f ns" \
-    [llength $rows] $cell_count $skipped $new_earliest $new_latest [expr {$new_latest - $new_earliest}]]
+puts [format "leaf: %d leaves delayed, %d by a smaller driver and the rest with %d cells, %d left as they are; insertion %.3f to %.3f ns, spread %.3f ns" \
+    [llength $rows] $resized $cell_count $skipped $new_earliest $new_latest [expr {$new_latest - $new_earliest}]]
 # The trials leave this session's slacks unreliable (it read -7.8 ns where a fresh
 # session with the same chains reads +0.19 ns): judge the table in a session of
 # its own, LEAF_CHECK=1 at slow and the fast pass
 puts "leaf: slacks with the table come from a fresh session (LEAF_CHECK=1, or LEAF_CORNER=fast)"
 
 set out [open $::env(LEAF_TABLE) w]
-puts $out "# Delay cells ahead of early clk leaves: driver instance, then the cells from the driver's input back"
+puts $out "# Edits of early clk leaves: driver instance, then =CELL for the driver resized to CELL, or the cells"
+puts $out "# of a chain ahead of the driver's input, from the driver back"
 set source [expr {[info exists ::env(LEAF_SOURCE)] ? " ($::env(LEAF_SOURCE))" : ""}]
 puts $out "# Generated by scripts/clock_leaf_eco.tcl from [file tail $::env(LEAF_DEF)]$source and the sign-off's slow, then fast"
 puts $out [format "# SPEF of that layout; hold floor %.2f ns; window from %.3f ns, latest register %.3f ns, predicted spread %.3f ns" \
