@@ -157,8 +157,8 @@ The monitor is a black box from the mixed-signal team, with no layout of its
 own in the GDS. Its LEF abstract, Liberty at the three corners and behavioral
 model in ``views/`` were written from the team's figures. The table gives each
 figure, what the views hold for it and how the layout and timing hold to it.
-The report lines quoted are from the hand-off run of the final layout
-(run 011, commit e97eee4, recorded in ``runs/011-clock-leaf-eco.rst``).
+The report lines quoted are from the hand-off run of the release layout
+(run 012, commit 405c130, recorded in ``runs/012-release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -219,7 +219,7 @@ The report lines quoted are from the hand-off run of the final layout
        it (``monitor_keepout``), and the floorplan places a blockage from the
        keep-out to the pad ring.
      - ``check_monitor_zone``: no cell within 25 um ("monitor zone check:
-       passed", 210,534 cells looked at). ``check_floorplan`` also fails a
+       passed", 235,964 cells looked at). ``check_floorplan`` also fails a
        cell in the keep-out.
    * - No core wire over it
      - In part. The LEF obstructs Metal1 and Metal3 to Metal5 whole, Metal2
@@ -228,7 +228,7 @@ The report lines quoted are from the hand-off run of the final layout
      - The floorplan obstructs all seven metals over the monitor, leaving the
        top 2 um open on the signal layers for the pin ends.
        ``check_monitor_zone`` fails any wire over it but its own supplies and
-       its pin ends in that strip (1,055,743 segments looked at).
+       its pin ends in that strip (1,140,039 segments looked at).
 
 The abstract cannot carry the keep-out, the clock's frequency or the current,
 and it leaves TopMetal2 open. The keep-out and the routing blockage come from
@@ -310,7 +310,7 @@ after those of res_clk, and the constraints time the port from those edges
 with both clocks propagated. The timing summaries of functional mode measure
 the real edges on the routed layout, from the timer's propagated arrivals.
 
-.. list-table:: Rising edges after the rising edge of res_clk (ns, earliest and latest arrivals; run 011)
+.. list-table:: Rising edges after the rising edge of res_clk (ns, earliest and latest arrivals; run 012)
    :header-rows: 1
 
    * - Where
@@ -320,7 +320,7 @@ the real edges on the routed layout, from the timer's propagated arrivals.
    * - res_phase_clk and res_clk where they are made (sampler mux against
        divider output)
      - 4.62, 4.67
-     - 4.44, 4.48
+     - 4.45, 4.48
      - 4.35, 4.37
    * - res_phase_clk at the port registers against res_clk at the pad pin of
        ``u_pad_res_clk``

@@ -130,7 +130,7 @@ Hand-off run
 
 ``make views THREADS=8`` in the same checkout, fast-forwarded to ca7c5b1 (the
 hand-off clock tree report then reads the sign-off's slow SPEF; nothing ahead
-of the views changed, so the layout was not rebuilt). It wrote all 21 files of
+of the views changed, so the layout was not rebuilt). It wrote all 20 files of
 the integration notes' Hand-off table into ``build/kauri_trn/views/``:
 ``kauri_trn.gds`` (154 MB), ``kauri_trn.lef``, ``kauri_trn.v``, Liberty and SPEF
 at slow, typical and fast, the two SDCs, the pad list, six timing summaries, the

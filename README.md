@@ -13,44 +13,45 @@ temperature and supply monitor and a 60-pad ring.
 ![Final layout: pad ring, twelve SRAMs, the monitor at the south-east, the routed core](doc/layout.png)
 
 **Status: not signed off.** The chip is placed, clock-treed, routed, filled and
-streamed to GDS with its seal ring and fill. The whole sign-off from a clean
-checkout (run 011, commit e97eee4) ends SIGNOFF OPEN: 28 checks pass, design
-rules, LVS, timing in both modes at three corners, equivalence, gate simulation,
-power and drop among them, and the mutant bar is the one open item. Of the
-project's own checks, the clock tree check now passes on the sign-off's
-extracted wires (clk spread 0.450 ns, after an ECO on the routed database), and
-the floorplan check misses utilization by 0.0095 points (54.0095% against 53%
-within one point). Every miss stands in `signoff/pending` with its figure and
-cause, and the list below gives each. RTL freeze is declared: from here an RTL
-change needs a reason from a report, a review or a failing test (one was made,
-plan, RTL freeze).
+streamed to GDS with its seal ring and fill. The whole sign-off of the release
+layout from a clean checkout (run 012, commit 405c130) ends SIGNOFF OPEN: 28
+checks pass, design rules, LVS, timing in both modes at three corners,
+equivalence, gate simulation, power and drop among them, and the mutant bar is
+the one open item. Every one of the project's own checks passes on that
+layout: floorplan (53.97%), clock tree (clk spread 0.450 ns on the sign-off's
+extracted wires, after an ECO on the routed database), monitor zone, monitor
+supply, pad list, supply feed points, scan shift and the four-state reset
+check. The release run of the same layout is recorded with it. Every miss stands
+in `signoff/pending` with its figure and cause. RTL freeze is declared: from
+here an RTL change needs a reason from a report, a review or a failing test
+(one was made, plan, RTL freeze).
 
 ## Targets
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at slow (1.08 V, 125 C, 5% OCV) | 120 MHz (8.333 ns) | +0.215 ns func, +0.587 ns shift (25 MHz) | run 011, e97eee4 |
-| Hold at fast and slow, both modes | 0 ns | +0.017 ns fast, +0.076 ns slow | run 011, e97eee4 |
-| Latency, last pixel to last result | 17,000 core cycles | 14,564 | run 011 bench, e97eee4 |
-| Throughput, lane cycles a landmark | 23,200 | 20,724 (1,727 cycles x 12 lanes) | run 011 bench, e97eee4 |
+| Core clock, setup at slow (1.08 V, 125 C, 5% OCV) | 120 MHz (8.333 ns) | +0.215 ns func, +0.588 ns shift (25 MHz) | run 012, 405c130 |
+| Hold at fast and slow, both modes | 0 ns | +0.017 ns fast, +0.076 ns slow | run 012, 405c130 |
+| Latency, last pixel to last result | 17,000 core cycles | 14,564 | run 012 bench, 405c130 |
+| Throughput, lane cycles a landmark | 23,200 | 20,724 (1,727 cycles x 12 lanes) | run 012 bench, 405c130 |
 | Lanes | 12 to 24, nearest 32,000 cells | 12 | runs/001, d2e1369 |
-| clk insertion from the pad, every active edge | 3.5 ns | 1.90 to 2.35 ns at the registers, 2.27 ns at the res_phase_clk sampler | run 011, `check_clock_tree` |
-| clk spread of register arrivals | 0.5 ns | 0.450 ns on the sign-off's extracted wires (0.652 ns before the clock leaf ECO, run 010) | run 011, `check_clock_tree` |
-| pix_clk insertion and spread | 3.5 ns, 0.5 ns | 1.11 to 1.32 ns, spread 0.21 ns; capture cluster 2.47 ns | run 011, `check_clock_tree` |
-| Monitor interface and result port registers (divided clocks) | 3.5 ns | 2.89 ns and 3.41 ns | run 011, `check_clock_tree` |
-| Static IR drop, core rails | 30 mV | 4.01 mV VDD, 3.82 mV VSS | run 011, e97eee4 |
-| Static IR drop, monitor supply | 24 mV | 2.36 mV AVDD, 2.03 mV AVSS | run 011, `check_analog_supply` |
-| Utilization | 53% | **54.0095%** (missed by 0.0095 points; one point allowed) | run 011, `check_final_floorplan` |
+| clk insertion from the pad, every active edge | 3.5 ns | 1.90 to 2.35 ns at the registers, 2.27 ns at the res_phase_clk sampler | run 012, `check_clock_tree` |
+| clk spread of register arrivals | 0.5 ns | 0.450 ns on the sign-off's extracted wires (0.652 ns before the clock leaf ECO, run 010) | run 012, `check_clock_tree` |
+| pix_clk insertion and spread | 3.5 ns, 0.5 ns | 1.11 to 1.32 ns, spread 0.21 ns; capture cluster 2.47 ns | run 012, `check_clock_tree` |
+| Monitor interface and result port registers (divided clocks) | 3.5 ns | 2.89 ns and 3.41 ns | run 012, `check_clock_tree` |
+| Static IR drop, core rails | 30 mV | 3.97 mV VDD, 3.78 mV VSS | run 012, 405c130 |
+| Static IR drop, monitor supply | 24 mV | 2.36 mV AVDD, 2.03 mV AVSS | run 012, `check_analog_supply` |
+| Utilization | 53% | 53.97% (one point allowed) | run 012, `check_final_floorplan` |
 | Outline | about 1.2 times as wide as tall, die goal 8.73 mm2 | core 2,455.2 x 2,044.98 um (1.20), die 3,166 x 2,756 um (8.73 mm2) | run 010, c894546 |
-| Signal layers | Metal1 to Metal5 | Metal1 to Metal5, 0 router violations | run 011, e97eee4 |
-| Monitor keep-out and no core wire over it | 25 um | met (`check_monitor_zone`) | run 011, e97eee4 |
-| Power at the workload | about 120 mW (estimate) | 125.4 mW (47.3 mW of it in the clock network) | run 011, e97eee4 |
+| Signal layers | Metal1 to Metal5 | Metal1 to Metal5, 0 router violations | run 012, 405c130 |
+| Monitor keep-out and no core wire over it | 25 um | met (`check_monitor_zone`) | run 012, 405c130 |
+| Power at the workload | about 120 mW (estimate) | 124.4 mW (46.4 mW of it in the clock network) | run 012, 405c130 |
 | Cells | about 32,000 (estimate) | 42,415 logic cells, flops and clock gates after synthesis | runs/001, 5794bce |
-| Scan chains | 8, pix_data to res_data | 8 of 1,006 to 1,010 flops and 13 lockup latches, every one shifts | run 011, `scan_sim` |
-| Coverage | 90% lines and branches | 99.8% lines, 98.7% branches | run 011, e97eee4 |
-| Mutants | 26 of 30, 14 of 20 | **24 of 30** (missed), 15 of 20 | run 011, e97eee4 |
-| LVS | clean | 27 of 27 items | run 011, e97eee4 |
-| DRC, main deck with density | clean | clean: no marker of the main deck or the density deck (851 pad markers inside the kit's pad cells, not counted) | run 011, e97eee4 |
+| Scan chains | 8, pix_data to res_data | 8 of 1,006 to 1,010 flops and 13 lockup latches, every one shifts | run 012, `scan_sim` |
+| Coverage | 90% lines and branches | 99.8% lines, 98.7% branches | run 012, 405c130 |
+| Mutants | 26 of 30, 14 of 20 | **24 of 30** (missed), 16 of 20 | run 012, 405c130 |
+| LVS | clean | 27 of 27 items | run 012, 405c130 |
+| DRC, main deck with density | clean | clean: no marker of the main deck or the density deck (851 pad markers inside the kit's pad cells, not counted) | run 012, 405c130 |
 
 
 ## Closed and open
@@ -62,10 +63,11 @@ Closed since the first whole run (run 007):
   registers at their registers' centre, every leaf is balanced to the 98th
   percentile, and a few clock pins take their edge early on purpose for port
   budgets. An ECO on the routed database then corrects the early leaves from
-  the sign-off's extracted arrivals (runs/011): clk registers spread by
-  0.450 ns, against 0.652 ns before it and 1.05 ns in run 007, and every
-  insertion target is met, the monitor interface and the result port
-  registers included.
+  the sign-off's extracted arrivals (runs/011 and 012), with smaller leaf
+  drivers where they suffice so that utilization stays at 53.97%: clk
+  registers spread by 0.450 ns, against 0.652 ns before it and 1.05 ns in
+  run 007, and every insertion target is met, the monitor interface and the
+  result port registers included.
 - Fill: decaps fill the rows ahead of detailed routing (139,487 sg13g2_decap_8
   and 9,924 sg13g2_decap_4, about 5.1 nF), Activ and GatPoly are filled outside
   the cells, metal to the rule in every 800 um window, and the structure at the
@@ -79,16 +81,20 @@ Closed since the first whole run (run 007):
 - The sign-off's supply feed points are written from the layout and checked in
   CI; the pad list in package order is generated and checked (`doc/pads.rst`).
 - DROP_COUNT and discard_count saturation is tested by a unit bench in CI.
-- The run record `runs/signoff.csv` is written by run 011.
+- The run record `runs/signoff.csv` is written by run 012.
+- Hand-off: `make views` on the release layout writes the views, timing
+  summaries (nothing missed in either mode at any corner) and the IR report
+  (nothing over its limit); the integration notes quote that run, and
+  `doc/release.rst` says what release 1.0 is.
 
-Open, each a row of `signoff/pending`:
+Open, each a row of `signoff/pending` where the sign-off judges it:
 
-- Utilization 54.0095% on the final layout against 53% within one point: the
-  clock leaf ECO's 302 buffers took it from 53.97% (run 011).
-- Mutants: 24 of 30 caught over all modules against 26 (15 of 20 in control
+- Mutants: 24 of 30 caught over all modules against 26 (16 of 20 in control
   logic passes). Two survivors only add SRAM reads while idle, which
-  `make bench` catches through probes that the sign-off's bench may not use
+  `make bench` catches through probes that the sign-off's bench cannot use
   (its mutated design is flat); four change nothing that the pins show.
+- The release bars allow nothing open, so `signoff run signoff/kauri_trn.toml
+  --release` cannot pass while the mutant bar is open (runs/012-release.rst).
 - The cell count is well over the specification's estimate of about 32,000;
   `runs/001-lanes.rst` gives where the difference lies.
 - The chip is one flat level, so flat timing across a hierarchy does not apply.
