@@ -3,56 +3,67 @@ Kauri-TRN release 1.0
 
 Release 1.0 hands the chip to chip integration and to the package and board
 teams: the GDS with seal ring and fill, the monitor views, the pad list in
-package order, and the timing and IR reports. It is built from the release
-commit by ``make signoff`` from a clean checkout, and ``make views`` writes the
-hand-off folder from the same layout (integration notes, Hand-off files).
+package order, and the timing and IR reports. The release layout is built by
+``make signoff`` from a clean checkout of commit 405c130, and every later commit
+up to the tag changes records and documents only, so a clean checkout of the tag
+builds the same layout byte for byte (the final DEF of run 012 equals that of
+the checkout in which the ECO was tried). ``make views`` writes the hand-off
+folder from the same layout (integration notes, Hand-off).
 
 What is signed off
 ------------------
 
-The chip is not signed off. The sign-off of the release layout (run 010, commit
-c894546, the ECO on the routed database of run 009) passed 27 checks and
-failed two, drc and record, only on pending rows under which nothing failed any
-more; the release commit removes them, which leaves the mutant bar open. Its
-timing, design rule, LVS, equivalence, gate simulation, power and drop checks
-are listed with their figures in ``runs/010-eco-signoff.rst``. In short:
+The chip is not signed off. The whole sign-off of the release layout (run 012,
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of 405c130) ends
+SIGNOFF OPEN, with 28 checks passed and the mutant bar open. Its figures are in ``runs/signoff.csv`` and its report lines in
+``runs/012-release.rst``. In short:
 
 - Timing passes in both modes at three corners with extracted parasitics and 5%
-  OCV: setup +0.181 ns func and +0.589 ns shift at slow, hold +0.017 ns at
-  fast; clock slew, port skew, electrical limits and the SDC audit pass.
+  OCV: setup +0.215 ns func and +0.588 ns shift at slow, hold +0.017 ns at
+  fast; clock slew (130.8 ps against 150 at typical), port skew, electrical
+  limits and the SDC audit pass.
 - The final netlist is proved equal to the synthesised one and matches the RTL;
-  the bench passes on the RTL and on both netlists.
+  the bench passes on the RTL and on both netlists; coverage is 99.8% of lines
+  and 98.7% of branches.
 - The GDS with seal ring and fill has no marker of the kit's main deck or its
   density deck, and LVS passes 27 of 27 items.
-- Power at the workload is 124.8 mW; the static drop is 4.0 mV on VDD, 3.8 mV on
-  VSS, 2.4 mV on AVDD and 2.0 mV on AVSS.
-- The project's own checks pass on the release layout: floorplan (54.0%),
-  monitor zone, monitor supply, pad list, supply feed points, scan shift of all
-  eight chains and the four-state reset check; the clock tree check misses the
-  clk spread (below).
+- Power at the workload is 124.4 mW (46.4 mW in the clock network); the static
+  drop is 3.97 mV on VDD, 3.78 mV on VSS, 2.36 mV on AVDD and 2.03 mV on AVSS.
+- The project's own checks pass on the release layout: floorplan (53.97%),
+  clock tree (clk registers 1.902 to 2.352 ns from the pad, spread 0.450 ns, on
+  the sign-off's extracted wires), monitor zone, monitor supply, pad list,
+  supply feed points, scan shift of all eight chains and the four-state reset
+  check, each with its bad case.
 
 What is not
 -----------
 
-- Mutants: 24 of 30 caught against 26 (``signoff/pending``). The release bars
-  allow nothing open, so ``signoff run signoff/kauri_trn.toml --release`` would
-  fail on this item; it was not run for this release, since the whole run of
-  the release layout took the time left.
-- The project's clock tree check: clk registers spread by 0.65 ns on extracted
-  wires against 0.5 ns. Every insertion target is met.
-- The hand-off views were written from the release layout's database only where
-  ``runs/`` names a hand-off run; the timing summaries quoted in the
-  integration notes are from the run 007 layout.
+- Mutants: 24 of 30 caught over all modules against 26 (16 of 20 in control
+  logic passes). The six survivors are explained in ``signoff/pending``: two
+  only add SRAM reads while idle, which ``make bench`` catches with probes
+  inside the design that the sign-off's flat mutated design does not have, and
+  four change nothing that the pins show under the specification.
+- The release bars: ``signoff run signoff/kauri_trn.toml --release`` in the
+  checkout of run 012, with the record that run wrote, ends SIGNOFF FAIL: 29
+  checks pass (the record check among them, 19 of 19 figures) and mutants fail,
+  since the release bars allow nothing open.
+  The command refuses ``--record`` and ``--release`` in one run, so the record
+  run and the release run are two whole runs of the same layout.
+- The cell count is well over the specification's estimate of about 32,000
+  (``runs/001-lanes.rst``).
 
 Hand-off
 --------
 
 The GDS is ``build/kauri_trn/6_final.gds`` of the release build, with seal ring
 and fill. The monitor views are ``views/``. The pad list in package order is
-``doc/pads.rst``, written from the release layout. ``make views`` writes the
-LEF abstract, Liberty and SPEF at three corners, the netlist, the SDC of each
-mode, the timing summaries and the IR report into ``build/kauri_trn/views/``.
-None of the build is committed; every file rebuilds from the release commit.
+``doc/pads.rst``, written from the layout and unchanged by the ECOs. ``make
+views`` writes the LEF abstract, Liberty and SPEF at three corners, the netlist,
+the SDC of each mode, the timing summaries, the clock tree report and the IR
+report into ``build/kauri_trn/views/``; the hand-off run of the release layout
+is recorded in ``runs/012-release.rst``. None of the build is committed; every
+file rebuilds from the release commit.
 
-The tag ``v1.0`` marks the release commit.
-
+The annotated tag ``v1.0`` marks the commit that records run 012. It was first
+set on bd6f7da, before the clock leaf ECO, whose layout missed the clk spread;
+it was moved to the release layout's record.

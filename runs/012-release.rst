@@ -111,8 +111,16 @@ hold 0.01 ns more pessimistic than the sign-off's.
 Release bars (step 4)
 ---------------------
 
-The release run was started in the same checkout after the hand-off run; its
-verdict is added here when it ends.
+.. code-block:: text
+
+   PASS  lock, size, placement, structure, bench, antenna, ... (as in step 2), drc, goals
+   FAIL  mutants      1 of 2 items passed, 1319 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL kauri_trn (not signed off): 29 passed; failed: mutants;
+         not applicable: frozen, rebuilt, levels, faults
+
+The release bars turn the open mutant bar into a failure; everything else
+passes, and the record check finds all 19 figures as run 012 wrote them.
 
 Before and after
 ----------------

@@ -21,7 +21,8 @@ the one open item. Every one of the project's own checks passes on that
 layout: floorplan (53.97%), clock tree (clk spread 0.450 ns on the sign-off's
 extracted wires, after an ECO on the routed database), monitor zone, monitor
 supply, pad list, supply feed points, scan shift and the four-state reset
-check. The release run of the same layout is recorded with it. Every miss stands
+check. The release run of the same layout ends SIGNOFF FAIL on that one item
+(29 passed). Every miss stands
 in `signoff/pending` with its figure and cause. RTL freeze is declared: from
 here an RTL change needs a reason from a report, a review or a failing test
 (one was made, plan, RTL freeze).
