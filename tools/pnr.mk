@@ -183,24 +183,10 @@ $(VIEW_OUT)/$(DESIGN)_timing_%.rpt: $(OUT)/6_final.odb $(VIEW_SPEFS) $(SDC_FILES
 	    { tail -n 20 $(LOGS)/views_timing_$*.log; rm -f $@.partial $@; exit 1; }
 	mv $@.partial $@
 
-# The kit's analog pad gives its pad pin the function (pad), which the sign-off's
-# flattened netlist turns into a wire that drives itself on AVDD and AVSS, and its
-# pad-to-pad arc is 1000 ns into 500 pF. Sign-off reads copies of the pad libraries
-# without either.
-SIGNOFF_IO_LIBS := $(patsubst %,$(OUT)/lib/signoff_sg13g2_io_%.lib,slow_1p08V_3p0V_125C typ_1p2V_3p3V_25C fast_1p32V_3p6V_m40C)
-
-$(OUT)/lib/signoff_%.lib: $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/%.lib tools/pnr.mk
-	@mkdir -p $(@D)
-	awk '/cell \(/ { analog = /cell \(sg13g2_IOPadAnalog\)/ } \
-	     analog && /function : "\(pad\)"/ { next } \
-	     analog && /timing \(\)/ { skip = 1 } \
-	     skip { depth += gsub(/[{]/, "{") - gsub(/[}]/, "}"); if (depth == 0) skip = 0; next } \
-	     { print }' $< > $@
-
 # Sign-off of the layout from a clean build; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-signoff-run: $(OUT)/6_final.gds $(OUT)/6_final.def $(SIGNOFF_IO_LIBS)
+signoff-run: $(OUT)/6_final.gds $(OUT)/6_final.def
 	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN) $(SIGNOFF_FLAGS)
 
 # Own checks on the final layout, each with a case that it must reject

@@ -3,7 +3,7 @@
 SYNTH_NETLIST := $(OUT)/1_synth.v
 SYNTH_THREADS := $(shell t=$(THREADS); echo $$(( t < 8 ? t : 8 )))
 KIT_IO_LIB    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-SYNTH_IO_LIB  := $(OUT)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+ANALOG_PAD_LIB := signoff/sg13g2_IOPadAnalog.lib
 
 .PHONY: equiv
 
@@ -14,19 +14,10 @@ $(STAMPS)/lanes: FORCE
 	@mkdir -p $(@D)
 	@echo $(LANES) | cmp -s - $@ || echo $(LANES) > $@
 
-# The kit's analog pad gives its pad-to-pad arc as 1000 ns into 500 pF, which synthesis refuses.
-# Synthesis reads a copy of the pad library without that arc.
-$(SYNTH_IO_LIB): $(KIT_IO_LIB) tools/synth.mk
-	@mkdir -p $(@D)
-	awk '/cell \(sg13g2_IOPadAnalog\)/ { analog = 1 } \
-	     analog && /timing \(\)/ { skip = 1 } \
-	     skip { depth += gsub(/[{]/, "{") - gsub(/[}]/, "}"); if (depth == 0) { skip = 0; analog = 0 }; next } \
-	     { print }' $< > $@
-
-$(SYNTH_NETLIST): $(STAMPS)/rtl.sha $(STAMPS)/sdc.sha $(STAMPS)/views.sha $(STAMPS)/lanes $(SYNTH_IO_LIB) tools/synth.tcl
+$(SYNTH_NETLIST): $(STAMPS)/rtl.sha $(STAMPS)/sdc.sha $(STAMPS)/views.sha $(STAMPS)/lanes $(ANALOG_PAD_LIB) tools/synth.tcl
 	@mkdir -p $(OUT)/reports $(OUT)/logs
 	rm -rf $(OUT)/synth_hints
-	gatesyn tools/synth.tcl $(OUT) $(LANES) $(SYNTH_THREADS) $(SYNTH_IO_LIB) constraints/func.sdc $(RTL_FILES) \
+	gatesyn tools/synth.tcl $(OUT) $(LANES) $(SYNTH_THREADS) $(KIT_IO_LIB) $(ANALOG_PAD_LIB) constraints/func.sdc $(RTL_FILES) \
 	    > $(OUT)/logs/1_synth.log 2>&1 || { tail -n 20 $(OUT)/logs/1_synth.log; exit 1; }
 	@grep -h "FLOW-040" $(OUT)/logs/1_synth.log || true
 	@cat $(OUT)/reports/synth_counts.rpt

@@ -1,8 +1,8 @@
 # Kauri-TRN synthesis, run by gatesyn from the project's root:
-#   gatesyn tools/synth.tcl OUT LANES THREADS IO_LIB SDC RTL_FILES..
+#   gatesyn tools/synth.tcl OUT LANES THREADS IO_LIB ANALOG_PAD_LIB SDC RTL_FILES..
 
-lassign $argv out lanes threads io_lib sdc
-set rtl_files [lrange $argv 5 end]
+lassign $argv out lanes threads io_lib analog_pad_lib sdc
+set rtl_files [lrange $argv 6 end]
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set reports $out/reports
 
@@ -10,6 +10,9 @@ set_thread_count $threads
 
 # Libraries at the slow corner, macros last
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# The analog pad's own view comes ahead of the kit's pad library, whose view of
+# that cell has a pad-to-pad arc of 1000 ns that the mapper refuses (MAP-001)
+read_liberty $analog_pad_lib
 read_liberty $io_lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
