@@ -59,14 +59,14 @@ ci: ci-function unit_bench unit_bench_selftest place equiv ci-early check_floorp
     check_power_sources ci-pads xcheck scan_sim scan_sim_selftest
 	@echo "ci: every step passed"
 
-ci-function: $(SIGNOFF_IO_LIBS)
+ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-function
 
 # The pad list against the placed layout, whose pads are the final ones
 ci-pads: $(OUT)/3_place.def
 	$(MAKE) check_pads check_pads_selftest PAD_DEF=$(OUT)/3_place.def
 
-ci-early: $(OUT)/3_place.def $(SIGNOFF_IO_LIBS)
+ci-early: $(OUT)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/3_place.def --out $(BUILD)/signoff/ci-early
 
 # Whole sign-off from a clean checkout: the command, then the project's own

@@ -16,18 +16,18 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Pad cells at each corner, from copies without the analog pad's self-loop (tools/pnr.mk)
+# Pad cells at each corner: the kit's libraries at the core's 1.2 V
 [[corner]]
 name = "slow_1p08V_125C"
-extra_lib = ["build/kauri_trn/lib/signoff_sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
 
 [[corner]]
 name = "typ_1p20V_25C"
-extra_lib = ["build/kauri_trn/lib/signoff_sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
 
 [[corner]]
 name = "fast_1p32V_m40C"
-extra_lib = ["build/kauri_trn/lib/signoff_sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # Kit SRAMs
 [[macro]]
@@ -38,6 +38,14 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# The analog pad, by a view of its own without the kit's pad-to-pad connection
+[[macro]]
+name = "sg13g2_IOPadAnalog"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+lib = { slow = "signoff/sg13g2_IOPadAnalog.lib", typical = "signoff/sg13g2_IOPadAnalog.lib", fast = "signoff/sg13g2_IOPadAnalog.lib" }
+model = ["signoff/sg13g2_IOPadAnalog.v"]
 
 # The kit's pad cells and bond pads, which the layout places and the sign-off reads by their LEF and GDS
 [[macro]]
