@@ -78,7 +78,8 @@
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
-    "analog_monitor"
+    "analog_monitor",
+    "sg13g2_IOPadAnalog"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
