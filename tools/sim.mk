@@ -52,6 +52,36 @@ bench: $(SIM_BINARY)
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# The SRAM activity probes stand in for the rule by which mutants that only
+# add SRAM reads while idle are set aside: a copy of the RTL with one such
+# read must fail the bench's idle check on that macro
+BENCH_SELFTEST_DIR  := $(SIM_DIR)/selftest
+BENCH_SELFTEST_TEST ?= spi
+
+# mutation, macro as the bench names it
+define bench_rejects
+folder=$(BENCH_SELFTEST_DIR)/$(1); rm -rf $$folder; \
+tests/cases/idle_sram_read.sh rtl $$folder/rtl $(1) || exit 1; \
+{ cat tb/kauri_tb.f; for f in $(notdir $(RTL_FILES)); do echo $$folder/rtl/$$f; done; } > $$folder/files.f; \
+verilator $(SIM_FLAGS) -Mdir $$folder/obj -f $$folder/files.f > $$folder/build.log 2>&1 || \
+    { grep -E '%Error' $$folder/build.log | head -5; echo "bench build failed for $(1)"; exit 1; }; \
+timeout $(SIM_TIMEOUT) $$folder/obj/Vkauri_tb +test=$(BENCH_SELFTEST_TEST) +period_ns=$(SIM_PERIOD) \
+    > $$folder/run.log 2>&1; \
+if [ "$$(grep -v '^- ' $$folder/run.log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$folder/run.log; then \
+    echo "bench passed an RTL with $(1) read while idle"; exit 1; \
+fi; \
+grep -q 'SRAM accesses while idle' $$folder/run.log && grep -q '^  $(2): [1-9][0-9]* reads' $$folder/run.log || \
+    { tail -n 5 $$folder/run.log; echo "bench failed, but not on idle reads of $(2)"; exit 1; }; \
+grep -m 1 'SRAM accesses while idle' $$folder/run.log; grep -m 1 '^  $(2): ' $$folder/run.log
+endef
+
+.PHONY: bench_selftest
+
+bench_selftest:
+	@$(call bench_rejects,window_read,window buffer 0)
+	@$(call bench_rejects,map_enable,map bank 1)
+	@echo "bench rejected both idle reads"
+
 bench-poppy: $(SIM_DIR)/files.f
 	@passed=0; failed=0; \
 	for test in $(TEST); do \
