@@ -55,7 +55,7 @@ power_sources: $(OUT)/2_floorplan.def
 check_power_sources: $(OUT)/3_place.def
 	scripts/power_sources.py --check $< $(SIGNOFF_CONFIG)
 
-ci: ci-function unit_bench unit_bench_selftest place equiv ci-early check_floorplan check_floorplan_selftest \
+ci: ci-function unit_bench unit_bench_selftest bench_selftest place equiv ci-early check_floorplan check_floorplan_selftest \
     check_power_sources ci-pads xcheck scan_sim scan_sim_selftest
 	@echo "ci: every step passed"
 

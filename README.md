@@ -131,7 +131,7 @@ machine's `signoff` command, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off's lock, design, bench, mutant and coverage checks, the regfile unit bench and its bad case, synthesis, floorplan and placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout, the floorplan check, the supply feed points and the pad list against the layout, the four-state reset check and the scan shift through every chain, each check with its bad input |
+| `make ci` | the test command: the sign-off's lock, design, bench, mutant and coverage checks, the regfile unit bench and its bad case, the SRAM activity probes against two RTL copies that read a macro while idle, synthesis, floorplan and placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout, the floorplan check, the supply feed points and the pad list against the layout, the four-state reset check and the scan shift through every chain, each check with its bad input |
 | `make bench` | every testbench run in the simulator, with the SRAM activity probes; `make bench TEST=workload` one of them |
 | `make synth`, `make floorplan`, `make place` | the flow's stages into `build/kauri_trn/` |
 | `make equiv` | equivalence of the placed netlist with the RTL |
