@@ -271,6 +271,31 @@ are the kit's analog pads. They carry the monitor's supply through their pad
 pin on straps of their own and stay off the core grid. Nothing in this project
 sets an order among the three supplies.
 
+Synthesis, layout and sign-off read the kit's pad libraries as installed. For
+``sg13g2_IOPadAnalog`` alone they read a view of the project's own,
+``signoff/sg13g2_IOPadAnalog.lib`` with the model
+``signoff/sg13g2_IOPadAnalog.v``, which the sign-off's configuration names in a
+``[[macro]]`` entry of its own. It holds the kit's pins, directions and pin
+figures, cited in its header by the kit's I/O library and cell name. It leaves
+out two things of the kit's view, and only these:
+
+- the function ``(pad)`` of the ``pad`` pin, and
+- the arc from ``pad`` to ``pad`` (1000 ns).
+
+Together they join the pin to itself: in the sign-off's flattened netlist the
+kit's model drives AVDD and AVSS from themselves, which the bench's simulator
+refuses, and synthesis stops on the arc's delays. The analog pads carry the
+monitor's supply and no signal of the chip passes them, so neither item times
+or simulates anything of the design. The sign-off notes that paths touching the
+pad are estimates, since the view is typical only.
+
+The view keeps the kit's 15 pF on the open ``padres`` pin. Power analysis gives
+that unconnected pin its default activity, so the four analog pads add about
+8.2 mW each, 32.7 mW in all, to the power figure at the workload (the power
+breakdown of release 1.0's layout in ``runs/``). No such current flows on the
+chip: ``padres`` joins nothing. The figure is left as the kit's pin gives it,
+and every power figure in this project includes it.
+
 Load and transitions
 ~~~~~~~~~~~~~~~~~~~~
 

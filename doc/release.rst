@@ -39,10 +39,16 @@ What is not
 -----------
 
 - Mutants: 24 of 30 caught over all modules against 26 (16 of 20 in control
-  logic passes). The six survivors are explained in ``signoff/pending``: two
-  only add SRAM reads while idle, which ``make bench`` catches with probes
-  inside the design that the sign-off's flat mutated design does not have, and
-  four change nothing that the pins show under the specification.
+  logic passes). The six survivors are explained in ``signoff/pending``. Since
+  run 013 (the same layout, the kit's pad libraries read as installed) the row
+  starts with 'tool:': the check ends its proofs at 20 s and its set-aside
+  analysis at 19 s of processor time at patience 4 and at 16 alike, so four
+  survivors stay undecided. Two of them only add SRAM reads while idle, which
+  ``make bench`` catches with probes inside the design (two bad cases in
+  ``make ci``); two change no output from a start of zeros. The other two are
+  the bench's own: the pixel FIFO's full flag at fills that the specified rates
+  never reach, and the abort marker one pix_clk later. With the four cleared
+  the check would draw four more mutants, whose outcome is unknown.
 - The release bars: ``signoff run signoff/kauri_trn.toml --release`` in the
   checkout of run 012, with the record that run wrote, ends SIGNOFF FAIL: 29
   checks pass (the record check among them, 19 of 19 figures) and mutants fail,

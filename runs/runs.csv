@@ -17,3 +17,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 010-eco-signoff,2026-12-21,c894546,signoff,0.181,0,0.016,0,0,1077344,"ECO (two reset delay cells, two resized adder cells) and whole sign-off: 27 passed; drc and record fail only on stale pending rows (clean deck, record written); mutants open; clk spread 0.65 ns on extracted wires"
 011-clock-leaf-eco,2026-12-22,e97eee4,signoff,0.215,0,0.017,0,0,1079535,"clock leaf ECO (302 buffers ahead of 286 early leaves) and whole sign-off from a clean checkout: SIGNOFF OPEN, 28 passed, mutants open; clk spread 0.450 ns on extracted wires; utilization 54.0095%, 0.0095 points over the floorplan check's bar"
 012-release,2026-12-22,405c130,signoff,0.215,0,0.017,0,0,1077572,"clock leaf ECO with smaller leaf drivers (61 resized, 305 cells) and whole sign-off from a clean checkout with --record: SIGNOFF OPEN, 28 passed, mutants open; every own check passes (utilization 53.97%, clk spread 0.450 ns); hand-off views; release run"
+013-pads-as-installed,2026-12-22,bf8f439,signoff,0.215,0,0.017,0,0,1077572,"release 1.0 layout rebuilt from a clean checkout with the kit's pad libraries read as installed and the analog pad by a view of its own: SIGNOFF OPEN, 28 passed, the same figures as run 012; mutant check at patience 16: the same limits and survivors"

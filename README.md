@@ -22,7 +22,9 @@ layout: floorplan (53.97%), clock tree (clk spread 0.450 ns on the sign-off's
 extracted wires, after an ECO on the routed database), monitor zone, monitor
 supply, pad list, supply feed points, scan shift and the four-state reset
 check. The release run of the same layout ends SIGNOFF FAIL on that one item
-(29 passed). Every miss stands
+(29 passed). Run 013 (commit bf8f439) built the same layout again from a clean
+checkout with the kit's pad libraries read as installed and ended as run 012
+did: SIGNOFF OPEN, 28 passed, the same figures, not signed off. Every miss stands
 in `signoff/pending` with its figure and cause. RTL freeze is declared: from
 here an RTL change needs a reason from a report, a review or a failing test
 (one was made, plan, RTL freeze).
@@ -79,6 +81,13 @@ Closed since the first whole run (run 007):
 - Scan: a lockup latch on every link between two clock trees of one edge (13);
   `make scan_sim` shifts every chain and probes every flop and latch.
 - Crossings: the soft reset OR is registered on clk ahead of its synchronizer.
+- Pads: synthesis, layout and sign-off read the kit's pad libraries as
+  installed. The analog pad alone is read through a view of the project's own
+  (`signoff/sg13g2_IOPadAnalog.lib` and `.v`, a `[[macro]]` entry of the
+  sign-off), with the kit's pins and figures but without the pad pin's
+  function and pad-to-pad arc, which join the pin to itself (integration
+  notes, Supplies). Its open `padres` pin keeps the kit's 15 pF, which puts
+  32.7 mW of the power figure into four pins that join nothing.
 - The sign-off's supply feed points are written from the layout and checked in
   CI; the pad list in package order is generated and checked (`doc/pads.rst`).
 - DROP_COUNT and discard_count saturation is tested by a unit bench in CI.
@@ -91,9 +100,16 @@ Closed since the first whole run (run 007):
 Open, each a row of `signoff/pending` where the sign-off judges it:
 
 - Mutants: 24 of 30 caught over all modules against 26 (16 of 20 in control
-  logic passes). Two survivors only add SRAM reads while idle, which
-  `make bench` catches through probes that the sign-off's bench cannot use
-  (its mutated design is flat); four change nothing that the pins show.
+  logic passes), a 'tool:' row. The check ends its proofs at 20 s and its
+  set-aside analysis at 19 s of processor time whatever the patience (run 013,
+  at patience 4 and 16), so four survivors stay undecided: two that only add
+  SRAM reads while idle, which the check would set aside, and two that change
+  no output from a start of zeros, which it would prove equivalent. The SRAM
+  probes of `make bench` stand in for the first two, and `make ci` runs their
+  two bad cases. The other two survivors are the bench's own: the pixel FIFO's
+  full flag at fills that the specified rates never reach, and the abort
+  marker one pix_clk later. With the four cleared the check would draw four
+  more mutants, whose outcome is unknown.
 - The release bars allow nothing open, so `signoff run signoff/kauri_trn.toml
   --release` cannot pass while the mutant bar is open (runs/012-release.rst).
 - The cell count is well over the specification's estimate of about 32,000;
@@ -117,7 +133,7 @@ in `signoff/`.
 | `flow/` | floorplan, pad ring, power grid, scan, placement, clock tree, routing, ECO, fill and view scripts (OpenROAD commands) |
 | `views/` | the monitor's LEF abstract, Liberty at three corners and behavioral model |
 | `signoff/` | the sign-off configuration, the specification's locked limits and the pending list |
-| `scripts/` | the project's own checks (floorplan, clock tree, monitor zone and supply, pad list, supply feed points, scan shift), the hand-off reports and the layout picture |
+| `scripts/` | the project's own checks (floorplan, clock tree, monitor zone and supply, pad list, supply feed points, scan shift), the hand-off reports, the power breakdown and the layout picture |
 | `tools/` | everything that names the team's synthesis, place-and-route, simulation and equivalence tools; see `tools/README.rst` |
 | `doc/` | the design plan, the interface, the pad list, the reviews, integration notes and release notes |
 | `runs/` | the table of runs, a record of each run that decided something, and the sign-off's run record `signoff.csv` |
