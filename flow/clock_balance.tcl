@@ -406,6 +406,30 @@ proc monitor_interface_arrivals {} {
     return $arrivals
 }
 
+# The net above a tree net, through a buffer, a delay cell or a clock gate
+proc tree_parent {net_name} {
+    foreach iterm [[$::block findNet $net_name] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_*lgcp_* $master]} {
+            set input [$inst findITerm CLK]
+        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+            set input [$inst findITerm A]
+        } else {
+            return {}
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return {}
+        }
+        return [[$input getNet] getName]
+    }
+    return {}
+}
+
+set shared_cells 0
 foreach {clock skip_pattern} {clk {} pix_clk u_core.u_pixel_rx.capture_*} {
     for {set pass 0} {$pass < 6} {incr pass} {
         estimate_parasitics -placement
@@ -484,9 +508,92 @@ foreach {clock skip_pattern} {clk {} pix_clk u_core.u_pixel_rx.capture_*} {
             set means [dict map {net entries} $leaves {mean [lmap entry $entries {lindex $entry 0}]}]
         }
         set added 0
+
+        # Shared delay
+        # Where every leaf under a tree net arrives early by the tolerance or
+        # more, the delay that the least early of them needs goes once ahead of
+        # that net's driver, at the highest such net, and the rest is made up
+        # leaf by leaf in the next pass. A delay cell's slow edge makes the cell
+        # behind it slower too, so the shared chain stops a margin short. A net
+        # that also clocks a pin outside the balanced leaves (an SRAM, an early
+        # pin, a capture flop) is never delayed, nor is any net above it.
+        set up [dict create]
+        set need [dict create]
         dict for {net_name value} $means {
             set deficit [expr {$target - $value}]
-            if {$deficit < $balance_tolerance} {
+            set name $net_name
+            while {1} {
+                if {![dict exists $need $name] || [dict get $need $name] > $deficit} {
+                    dict set need $name $deficit
+                }
+                set parent [tree_parent $name]
+                if {$parent eq {}} {
+                    break
+                }
+                dict set up $name $parent
+                set name $parent
+            }
+        }
+        set children [dict create]
+        dict for {child parent} $up {
+            dict lappend children $parent $child
+        }
+        set bad [dict create]
+        foreach name [dict keys $need] {
+            set count [llength [lmap iterm [[$block findNet $name] getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+            set known [expr {[dict exists $children $name] ? [llength [dict get $children $name]] : 0}]
+            if {[dict exists $leaves $name]} {
+                incr known [llength [dict get $leaves $name]]
+            }
+            if {$count != $known} {
+                for {set n $name} {$n ne {} && ![dict exists $bad $n]} {set n [expr {[dict exists $up $n] ? [dict get $up $n] : {}}]} {
+                    dict set bad $n 1
+                }
+            }
+        }
+        set qualifies [dict create]
+        foreach name [dict keys $need] {
+            if {[dict exists $up $name] && [dict exists $children $name] && ![dict exists $bad $name]
+                && [dict get $need $name] - $shared_margin >= $balance_tolerance} {
+                dict set qualifies $name 1
+            }
+        }
+        set delayed [dict create]
+        foreach name [dict keys $qualifies] {
+            set top 1
+            for {set n [dict get $up $name]} {$n ne {}} {set n [expr {[dict exists $up $n] ? [dict get $up $n] : {}}]} {
+                if {[dict exists $qualifies $n]} {
+                    set top 0
+                    break
+                }
+            }
+            if {$top} {
+                dict set delayed $name 1
+            }
+        }
+        dict for {name flag} $delayed {
+            set net [$block findNet $name]
+            set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+            foreach cell [delay_chain [expr {[dict get $need $name] - $shared_margin}]] {
+                delay_leaf $net $loads $cell
+                incr added
+                incr shared_cells
+            }
+        }
+        set shared [dict create]
+        dict for {net_name value} $means {
+            for {set n $net_name} {$n ne {}} {set n [expr {[dict exists $up $n] ? [dict get $up $n] : {}}]} {
+                if {[dict exists $delayed $n]} {
+                    dict set shared $net_name 1
+                    break
+                }
+            }
+        }
+        puts "cts: $clock pass $pass, [dict size $delayed] tree nets delayed for [dict size $shared] leaves"
+
+        dict for {net_name value} $means {
+            set deficit [expr {$target - $value}]
+            if {$deficit < $balance_tolerance || [dict exists $shared $net_name]} {
                 continue
             }
             set iterms [lmap entry [dict get $leaves $net_name] {lindex $entry 1}]
@@ -509,6 +616,7 @@ foreach {clock skip_pattern} {clk {} pix_clk u_core.u_pixel_rx.capture_*} {
         connect_supplies
     }
 }
+puts "cts: $shared_cells delay cells shared by the leaves under one tree buffer"
 detailed_placement
 estimate_parasitics -placement
 

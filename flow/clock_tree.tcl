@@ -192,8 +192,10 @@ puts "cts: [llength $tree_nets] clock nets get a tree"
 estimate_parasitics -placement
 set_cts_config -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) -root_buf [lindex $::env(CTS_BUF_LIST) end] \
-    -buf_list $::env(CTS_BUF_LIST)
-clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_enable -apply_ndr none
+    -buf_list $::env(CTS_BUF_LIST) -tree_buf $cts_tree_buffer \
+    -macro_clustering_size $::env(CTS_CLUSTER_SIZE) -macro_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_enable -apply_ndr none \
+    -sink_buffer_max_cap_derate $cts_sink_cap_derate -dont_use_dummy_load
 repair_clock_nets -max_wire_length $clock_wire_length
 
 write_def $::env(RESULTS_DIR)/4_0_tree.def

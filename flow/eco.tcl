@@ -40,11 +40,12 @@ foreach index {0 1} {
 }
 puts "eco: two delay cells ahead of u_pix_rst_sync's reset pins"
 
-# Correlator statistics adder, setup at slow
-# stats_wsq[22] and [23] missed by 78 ps at the end of a 7.7 ns carry chain from
-# bank_difference_square[1]. Its two weakest stages drive 66 fF and 18 fF; larger
-# cells of the same function take about 0.2 ns off.
-foreach {inst_name master} {_59509_ sg13g2_inv_4 remap2493 sg13g2_a21oi_2} {
+# Setup at slow
+# Cells of the routed layout resized where the sign-off's timing misses, as
+# instance and cell. Release 1.0 made two adder stages of the correlator
+# statistics larger here, by names that the layout of release 1.1 no longer has.
+set setup_resizes {}
+foreach {inst_name master} $setup_resizes {
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} {
         error "eco: no instance $inst_name"
@@ -62,7 +63,7 @@ foreach {inst_name master} {_59509_ sg13g2_inv_4 remap2493 sg13g2_a21oi_2} {
 # buffers ahead of it. Room for each new cell comes from the decaps nearest its
 # driver.
 set leaf_table [file join [file dirname [info script]] clock_leaf_delays.txt]
-set eco_cells [list _59509_ remap2493]
+set eco_cells [dict keys $setup_resizes]
 set decap_bins [dict create]
 set decap_bin_size 20.0
 foreach inst [$block getInsts] {
@@ -120,7 +121,7 @@ set decaps_removed 0
 # only as far as the nearest taken-out decap
 set widened {}
 foreach inst [$block getInsts] {
-    if {[string match pixel_reset_delay_* [$inst getName]] || [$inst getName] in {_59509_ remap2493}} {
+    if {[string match pixel_reset_delay_* [$inst getName]] || [$inst getName] in [dict keys $setup_resizes]} {
         lappend widened $inst
     }
 }

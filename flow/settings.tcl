@@ -121,20 +121,30 @@ set ::env(GPL_TIMING_DRIVEN) 1
 set ::env(GPL_ROUTABILITY_DRIVEN) 1
 
 # Clock tree
-# The fanout limit of 8 binds the tree as it binds logic.
+# The fanout limit of 8 binds the tree as it binds logic. The tree builder
+# clusters the clock gate copies as it clusters registers (it takes them for
+# macros, whose clusters it would otherwise let span 1.5 mm), and picks the
+# leaf buffer whose limit, derated, covers a cluster's load: buf_4 at a derate
+# of 0.6, where its default of 0.01 picked buf_16 and added dummy loads (the
+# power breakdown of release 1.0's layout puts 16 mW in those leaves).
 set ::env(CTS_CLUSTER_SIZE) 8
 set ::env(CTS_CLUSTER_DIAMETER) 60
 set ::env(CTS_BUF_DISTANCE) 600
 set ::env(CTS_BUF_LIST) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_tree_buffer sg13g2_buf_8
+set cts_sink_cap_derate 0.6
 # Clock gates are copied down to six registers within 60 um, which the weak gate
 # cell drives within the 150 ps clock slew at typical, and leaves are balanced
-# with delay cells to within the tolerance of the target
+# with delay cells to within the tolerance of the target. Delay that every leaf
+# under a tree net needs goes once ahead of that net's driver, short of it by
+# the shared margin.
 set gate_fanout 6
 set gate_span 60
 set clock_wire_length 600
 set balance_tolerance 0.2
 set balance_percentile 98
 set balance_leaf_buffer sg13g2_buf_4
+set shared_margin 0.05
 # Clock pins that take their edge this much ahead of the registers' target, each
 # group on a buffer of its own: the irq register for the irq pad into 5 pF in
 # func; the test input of the SPI clock mux, which clocks miso_q in shift, for
