@@ -57,7 +57,8 @@ foreach {inst_name master} $setup_resizes {
 
 # Clock leaf delays on extracted wires
 # The tree's balance works from placement estimates; on the sign-off's extracted
-# wires the registers of clk spread 0.652 ns (run 010). flow/clock_leaf_delays.txt,
+# wires the registers of clk spread 0.511 ns in the layout built without this
+# table (commit 7215b40; 0.652 ns in run 010). flow/clock_leaf_delays.txt,
 # written by scripts/clock_leaf_eco.tcl from that layout and its SPEF, makes each
 # early leaf's driver smaller where it is a buffer, or puts a short chain of
 # buffers ahead of it. Room for each new cell comes from the decaps nearest its
