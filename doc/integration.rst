@@ -108,6 +108,18 @@ summary gives:
   (``SIGNOFF_RUN``), which ``make views`` also keeps as
   ``kauri_trn_clock_tree.rpt``.
 
+In the hand-off run of release 1.1 (run 014) every summary reports nothing
+missed but hold at fast, in both modes, on one endpoint:
+``u_core.u_template_store.u_half_1.u_macro/A_DIN[41]`` from
+``u_core.u_patch_capture.write_data[105]`` reads -0.001 ns on the views' own
+extraction. The sign-off reads +0.028 ns on the same path with its own
+extraction (functional mode, fast), and passes. The views' extraction reads
+hold about 0.03 ns more pessimistic than the sign-off's here; in release 1.0 it
+read +0.008 ns where the sign-off read +0.017 ns. Timing of the chip should be
+taken from the sign-off; the hand-off SPEF is for the package and board teams'
+own analysis, and on it this one path misses by 1 ps. It is not mended in this
+release.
+
 The last line says how many items were missed, and a list of them comes before
 it.
 
@@ -158,7 +170,7 @@ own in the GDS. Its LEF abstract, Liberty at the three corners and behavioral
 model in ``views/`` were written from the team's figures. The table gives each
 figure, what the views hold for it and how the layout and timing hold to it.
 The report lines quoted are from the hand-off run of the release layout
-(run 012, commit 405c130, recorded in ``runs/012-release.rst``).
+(run 014, commit 858678e, recorded in ``runs/014-clock-power.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -191,14 +203,14 @@ The report lines quoted are from the hand-off run of the release layout
      - START and SEL, ``setup_rising`` 3.0 and ``hold_rising`` 1.0 against CLK
        at every corner
      - Timing summary, func, monitor inputs: library 3.000 and 1.000 ns,
-       27.29 ns setup slack at slow (SEL) and 32.54 ns hold slack at fast
+       27.34 ns setup slack at slow (SEL) and 32.54 ns hold slack at fast
        (START).
    * - 12-bit code and done valid 6.0 ns after the clock
      - CODE[11:0] and DONE, ``rising_edge`` arcs of 6.0 ns at every corner, with
        the output transitions of an ``sg13g2_buf_2``. The model's code is 12
        bits wide.
      - Timing summary, func, monitor outputs: clock to output 6.300 ns late
-       and 5.700 ns early (the 5% derates), 23.03 ns setup slack at slow into
+       and 5.700 ns early (the 5% derates), 23.12 ns setup slack at slow into
        the capture on the falling edge of mon_clk (DONE), 39.07 ns hold slack
        at fast.
    * - AVDD and AVSS at 1.2 V
@@ -219,7 +231,7 @@ The report lines quoted are from the hand-off run of the release layout
        it (``monitor_keepout``), and the floorplan places a blockage from the
        keep-out to the pad ring.
      - ``check_monitor_zone``: no cell within 25 um ("monitor zone check:
-       passed", 235,964 cells looked at). ``check_floorplan`` also fails a
+       passed", 238,944 cells looked at). ``check_floorplan`` also fails a
        cell in the keep-out.
    * - No core wire over it
      - In part. The LEF obstructs Metal1 and Metal3 to Metal5 whole, Metal2
@@ -228,7 +240,7 @@ The report lines quoted are from the hand-off run of the release layout
      - The floorplan obstructs all seven metals over the monitor, leaving the
        top 2 um open on the signal layers for the pin ends.
        ``check_monitor_zone`` fails any wire over it but its own supplies and
-       its pin ends in that strip (1,140,039 segments looked at).
+       its pin ends in that strip (1,119,916 segments looked at).
 
 The abstract cannot carry the keep-out, the clock's frequency or the current,
 and it leaves TopMetal2 open. The keep-out and the routing blockage come from
@@ -306,14 +318,23 @@ Both modes' constraints give the board the same driver and load:
 
    * - Item
      - Constraint
-     - Measured (run 007 views; the pads and the board load have not changed since)
+     - Measured (run 014 views, ``scripts/port_figures.tcl``)
    * - Every input
      - driven by an ``sg13g2_buf_4``
-     - 0.31 to 0.40 ns transition at the pin at slow, 0.13 to 0.16 ns at fast
+     - 0.41 to 0.53 ns transition at the pad pin at slow, 0.17 to 0.22 ns at
+       fast (19 inputs)
    * - Every output
      - 5 pF
-     - the 16 mA pads take 3.1 to 3.6 ns at slow and 1.5 ns at fast into it,
-       with 2.0 to 2.1 ns and 0.9 to 1.0 ns transitions
+     - the output pads take 2.37 to 3.39 ns from their core pin to their pad
+       pin at slow and 1.04 to 1.53 ns at fast into it, with 2.03 to 2.08 ns
+       and 0.94 to 0.98 ns transitions (13 outputs)
+
+``VIEW_CORNER=slow SPEF_FILE=build/kauri_trn/views/kauri_trn_slow_1p08V_125C.spef
+openroad -exit -no_init scripts/port_figures.tcl`` (and the same at fast) reads
+the final layout with the hand-off SPEF of one corner and the functional
+constraints, and gives each figure over rising and falling edges. The views of
+run 007, quoted here before, gave 0.31 to 0.40 ns and 3.1 to 3.6 ns at slow,
+measured otherwise and not recorded with their method.
 
 The output pads' Liberty gives them 2.1 pF and 1.2 ns as limits. Their tables
 reach 5 pF, so the figures above come from the tables, and the sign-off lists
@@ -335,7 +356,7 @@ after those of res_clk, and the constraints time the port from those edges
 with both clocks propagated. The timing summaries of functional mode measure
 the real edges on the routed layout, from the timer's propagated arrivals.
 
-.. list-table:: Rising edges after the rising edge of res_clk (ns, earliest and latest arrivals; run 012)
+.. list-table:: Rising edges after the rising edge of res_clk (ns, earliest and latest arrivals; run 014)
    :header-rows: 1
 
    * - Where
@@ -344,26 +365,26 @@ the real edges on the routed layout, from the timer's propagated arrivals.
      - Fast
    * - res_phase_clk and res_clk where they are made (sampler mux against
        divider output)
-     - 4.62, 4.67
-     - 4.45, 4.48
+     - 4.42, 4.46
      - 4.35, 4.37
+     - 4.30, 4.31
    * - res_phase_clk at the port registers against res_clk at the pad pin of
        ``u_pad_res_clk``
-     - 1.55, 1.22
-     - 2.48, 2.26
-     - 2.95, 2.80
+     - 1.35, 1.00
+     - 2.37, 2.15
+     - 2.90, 2.75
    * - result data at the result pads against res_clk at its pad pin
-     - 4.20, 5.41
-     - 4.13, 4.92
-     - 4.10, 4.66
+     - 4.00, 5.25
+     - 4.03, 4.84
+     - 4.05, 4.63
 
-Where the two clocks are made, res_phase_clk comes 0.2 to 0.5 ns later than a
+Where the two clocks are made, res_phase_clk comes 0.1 to 0.3 ns later than a
 quarter period. The falling clk edge crosses the clk pad slower than the rising
 one, and the sampling flop and the test mux add their own delay. At its pad
-pin, res_clk has already passed its output pad into 5 pF (3.0 to 3.7 ns after
+pin, res_clk has already passed its output pad into 5 pF (3.3 to 3.7 ns after
 its divider at slow), while res_phase_clk is measured at the registers, before
-the data's own pads. That is why it appears only 1.2 to 3.0 ns after res_clk
-there. The receiver sees the third row. The data changes 4.1 to 5.4 ns after
+the data's own pads. That is why it appears only 1.0 to 2.9 ns after res_clk
+there. The receiver sees the third row. The data changes 4.0 to 5.3 ns after
 res_clk rises at the pins, where the interface gives a quarter period, 4.17 ns.
 That is well inside the receiver's window, which the port budgets give as no
 change before 1.5 ns after the edge and valid 7.0 ns before the next one. In
