@@ -509,23 +509,35 @@ channel, which holds no macro, to the core's centre, about 1.1 mm with two
 buffers, and the tree spreads from there. With the pad at the east end of the
 north side, as in the first layout, 1 ns passed in the trunk alone.
 
-The tree has three parts:
+The tree has three parts (release 1.1; runs/014 gives how each part was
+judged against the power breakdown of release 1.0):
 
 #. Clock gates are copied before the tree is built, until no copy drives more
-   than eight registers, and every copy stands at the centre of its own
-   registers (groups wider than 150 um are split further). A gated register
-   then sits one cell behind the tree's leaf level, as an ungated register sits
-   behind its leaf buffer, and no gate grows a subtree of its own across the
-   core. In the first layout the 69 gates drove up to 703 registers each over
-   1.4 mm, and gated registers arrived up to 0.8 ns after ungated ones.
+   than six registers within 60 um, and every copy stands at the centre of its
+   own registers. The weak gate cell drives six within the 150 ps clock slew at
+   typical; copies of eight left 2,781 clock pins over it (runs/008), and a
+   bound of eight still gives 1,770 copies, since the span bounds most groups.
+   A gated register then sits one cell behind the tree's leaf level, and no
+   gate grows a subtree of its own across the core. In the first layout the 69
+   gates drove up to 703 registers each over 1.4 mm, and gated registers
+   arrived up to 0.8 ns after ungated ones.
 #. The tree builder builds a tree on every net that clocks registers or gate
-   copies, at a fanout of 8, with buffers every 600 um at most.
+   copies, at a fanout of 8, with buffers every 600 um at most. It takes the
+   gate copies for macros, whose clusters it lets span 1.5 mm; they are
+   clustered as registers are, eight within 60 um. Its leaf buffer is the
+   smallest whose load limit, derated by 0.6, covers a cluster
+   (``sg13g2_buf_4``), with ``sg13g2_buf_8`` inside the tree and no dummy
+   loads. Release 1.0's leaves were all ``sg13g2_buf_16`` with dummy loads,
+   about 18 mW at the workload.
 #. Leaves are balanced to a target, the 98th percentile of the leaf arrivals
-   at slow. An early leaf gets delay cells ahead of its registers, sized from
-   its deficit and trimmed in later passes to within 0.08 ns. A late leaf is
-   pulled in: the cell where its branch leaves the ungated tree hangs on an
-   earlier tree net. The SRAM clock pins hang on the tree through buffers of
-   their own, 0.4 ns ahead of the target.
+   at slow. Where every leaf under a tree net arrives early by the tolerance
+   (0.2 ns) or more, the delay that the least early of them needs, less
+   0.05 ns, goes once ahead of that net's driver, at the highest such net.
+   Then an early leaf gets delay cells ahead of its registers, sized from its
+   deficit and trimmed in later passes. A late leaf is pulled in: the cell
+   where its branch leaves the ungated tree hangs on an earlier tree net. The
+   SRAM clock pins hang on the tree through buffers of their own, 0.4 ns ahead
+   of the target.
 
 The monitor interface is on a divided clock: the mon_clk divider's
 clock-to-output, the test clock mux and mon_clk's own tree add about 2.1 ns
@@ -534,28 +546,34 @@ routed layout its falling edge reaches the interface registers 2.89 ns after the
 pad at slow (run 010).
 
 The balance works from placement estimates. On the extracted wires of the
-routed layout the clk registers spread by 0.65 ns, against 0.42 ns on the
-estimates (run 010): extraction moves the leaves unevenly. The last step is
-therefore an ECO on the routed database, from the sign-off's extracted arrivals
-of that layout. ``scripts/clock_leaf_eco.tcl`` delays each leaf whose earliest
+routed layout the clk registers spread by 0.511 ns with release 1.1's trees,
+against 0.39 ns on the estimates (0.65 ns against 0.42 ns with release 1.0's,
+run 010): extraction moves the leaves unevenly. The last step is therefore an
+ECO on the routed database, from the sign-off's extracted arrivals of that
+layout. ``scripts/clock_leaf_eco.tcl`` delays each leaf whose earliest
 register is more than 0.45 ns ahead of the latest register, choosing one leaf
 at a time on the extracted wires among a chain of buffers or delay cells ahead
 of the leaf's driver and, where the driver is a buffer, a smaller driver with or
 without such a chain. Of the edits that bring a leaf into the window it takes
 the one that adds the least area, so long as the leaf's clock slew stays within
-the worst slew already on clk's registers (0.205 ns at slow) and its hold slack
-does not fall under 0.03 ns at slow or fast. It writes
-``flow/clock_leaf_delays.txt``: 286 leaves, of which 61 get a smaller driver
-(``sg13g2_buf_2`` in place of 55 ``sg13g2_buf_16`` and 6 ``sg13g2_buf_4``), and
-305 cells ahead of drivers. The final stage's ECO (``flow/eco.tcl``) applies it: each new cell
-takes the room of the decaps nearest its driver, and only the ECO's cells move.
-On the sign-off's extraction of the new layout the clk registers arrive 1.902
-to 2.352 ns after the pad, a spread of 0.450 ns, as the table predicted, and
-utilization stays at 53.97%. A first table of 302 buffers alone (run 011) took
-utilization to 54.0095%, over the floorplan's one-point bar. The table belongs to the
-layout that it was read from: a change of the flow ahead of the final stage
-calls for the generator to be run again on the new routed layout and its
-sign-off SPEF.
+the worst slew already on clk's registers and its hold slack does not fall
+under 0.03 ns at slow or fast. It writes ``flow/clock_leaf_delays.txt``: for
+release 1.1, 52 leaves, 8 of them by a smaller driver, and 50 cells ahead of
+drivers (release 1.0 needed 286 leaves, 61 smaller drivers and 305 cells). The
+final stage's ECO (``flow/eco.tcl``) applies it: each new cell takes the room
+of the decaps nearest its driver, and only the ECO's cells move. On the
+sign-off's extraction of the release 1.1 layout the clk registers arrive 1.909
+to 2.359 ns after the pad, a spread of 0.451 ns, and utilization is 53.0%
+(run 014). The table belongs to the layout that it was read from: a change of
+the flow ahead of the final stage calls for the generator to be run again on
+the new routed layout and its sign-off SPEF.
+
+The spread budget of 0.5 ns is kept: no derivation from the timing paths has
+been made. Run 007's trees spread 1.7 ns (the project's clock tree check of
+the time failed them) while the sign-off's timing passed, with a clock network
+of 20.5 mW against release 1.1's 24.6 mW; a budget derived from setup and hold with OCV on the uncommon path,
+and from the hold buffers that a wider spread costs, may allow fewer gate
+copies and balance cells.
 
 Floorplan
 ---------

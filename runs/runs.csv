@@ -18,3 +18,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 011-clock-leaf-eco,2026-12-22,e97eee4,signoff,0.215,0,0.017,0,0,1079535,"clock leaf ECO (302 buffers ahead of 286 early leaves) and whole sign-off from a clean checkout: SIGNOFF OPEN, 28 passed, mutants open; clk spread 0.450 ns on extracted wires; utilization 54.0095%, 0.0095 points over the floorplan check's bar"
 012-release,2026-12-22,405c130,signoff,0.215,0,0.017,0,0,1077572,"clock leaf ECO with smaller leaf drivers (61 resized, 305 cells) and whole sign-off from a clean checkout with --record: SIGNOFF OPEN, 28 passed, mutants open; every own check passes (utilization 53.97%, clk spread 0.450 ns); hand-off views; release run"
 013-pads-as-installed,2026-12-22,bf8f439,signoff,0.215,0,0.017,0,0,1077572,"release 1.0 layout rebuilt from a clean checkout with the kit's pad libraries read as installed and the analog pad by a view of its own: SIGNOFF OPEN, 28 passed, the same figures as run 012; mutant check at patience 16: the same limits and survivors"
+014-clock-power,2026-12-22,858678e,signoff,0.262,0,0.027,0,0,1027090,"release 1.1: gate copies clustered as registers, buf_4 leaves, shared balance delay, clock leaf table read from the new layout (52 leaves); whole sign-off from a clean checkout with --record: SIGNOFF OPEN, 28 passed, mutants open; power 102.59 mW (clock 24.6), clk spread 0.451 ns, utilization 53.0%"
