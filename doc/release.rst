@@ -1,3 +1,81 @@
+Kauri-TRN release 1.1
+=====================
+
+Release 1.1 brings the chip's power at the workload down from 124.4 mW to
+102.6 mW with the same RTL, testbench, pads, package and outline. Only the
+clock trees changed (plan, Clock trees; runs/014):
+
+- the tree builder clusters the clock gate copies as it clusters registers,
+  eight within 60 um, where it had taken them for macros and clustered them
+  in fours over up to 1.5 mm;
+- the leaf buffers are ``sg13g2_buf_4`` without dummy loads, where every leaf
+  was an ``sg13g2_buf_16`` with them, and the tree inside is ``sg13g2_buf_8``;
+- delay that every leaf under a tree net needs goes once ahead of that net's
+  driver, so that 1,780 balance cells do what 2,959 did;
+- the clock leaf table of the final stage's ECO is read from the new routed
+  layout and its sign-off extraction: 52 leaves and 50 cells, where release
+  1.0 needed 286 leaves and 305 cells;
+- the final stage's two adder resizes of run 010 are gone: their instances are
+  not in the new layout, and setup passes without them.
+
+The sign-off reads the kit's pad libraries as installed and the analog pad by
+a view of the project's own (integration notes, Supplies), as run 013 did for
+release 1.0's layout. The release layout is built by ``make signoff`` from a
+clean checkout of commit 858678e; every later commit up to the tag changes
+records, documents and a report script only. ``make views`` writes the hand-off folder from the
+same layout.
+
+What is signed off
+------------------
+
+The chip is not signed off. The whole sign-off of the release layout (run 014,
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of 858678e) ends
+SIGNOFF OPEN, with 28 checks passed and the mutant bar open. In short:
+
+- Timing passes in both modes at three corners with extracted parasitics and
+  5% OCV: setup +0.262 ns func and +0.677 ns shift at slow, hold +0.027 ns at
+  fast; clock slew 134.9 ps against 150 at typical; port budgets, crossings,
+  electrical limits and the SDC audit pass.
+- Equivalence, gate simulation, the bench on the RTL and netlists, coverage
+  (99.8% of lines, 98.7% of branches), LVS (27 of 27) and the design rule
+  decks with density pass.
+- Power at the workload is 102.6 mW, 24.6 mW of it in the clock network, under
+  the release's goal of 105 mW; the stretch of 100 mW is not met. 32.7 mW of
+  the figure is the kit's 15 pF on the analog pads' open padres pins. The
+  static drop is 2.76 mV on VDD, 2.87 mV on VSS, 2.36 mV on AVDD and 2.03 mV
+  on AVSS.
+- The project's own checks pass: floorplan (53.0%), clock tree (clk registers
+  1.909 to 2.359 ns from the pad, spread 0.451 ns, on the sign-off's extracted
+  wires; the result port registers at 3.446 ns and the monitor interface at
+  2.850 ns, under 3.5 ns), monitor zone, monitor supply, pad list, supply feed
+  points, scan shift of all eight chains and the four-state reset check, each
+  with its bad case.
+
+What is not
+-----------
+
+- Mutants: 24 of 30 caught over all modules against 26 (16 of 20 in control
+  logic passes), as in release 1.0, since the RTL and the bench are unchanged.
+  The ``kauri_trn:mutants`` row is a 'tool:' row: the check ends its proofs at
+  20 s and its set-aside analysis at 19 s of processor time at any patience,
+  so four survivors stay undecided; the bench's own two are explained there.
+- The release bars: ``signoff run signoff/kauri_trn.toml --release`` in the
+  checkout of run 014, with the record that run wrote (commit e16ea8b), ends
+  SIGNOFF FAIL: 29 checks pass (the record check among them, 19 of 19
+  figures) and mutants fail, since the release bars allow nothing open.
+- The spread budget of 0.5 ns was kept: no derivation from the timing paths
+  was made, so the gate copies and balance cells that it costs (10.7 mW) stay.
+- The hand-off timing summaries read hold at fast -0.001 ns on one SRAM data
+  pin on the views' own extraction, where the sign-off reads +0.028 ns
+  (integration notes, Timing summaries).
+- The cell count is well over the specification's estimate of about 32,000
+  (``runs/001-lanes.rst``).
+
+Release 1.0 stays buildable from its tag ``v1.0``: ``make gds`` in a clean
+clone at the tag gave a final DEF byte for byte that of run 013, whose
+sign-off gave release 1.0's figures (runs/014-clock-power.rst). The annotated tag ``v1.1`` marks the commit that
+records run 014.
+
 Kauri-TRN release 1.0
 =====================
 

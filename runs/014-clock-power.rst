@@ -191,3 +191,86 @@ the clock network; the 100 mW stretch is not met. What remains over run 007's
 clock network (20.5 mW) is the price of the 0.5 ns spread budget: 4.8 mW of
 gate copies and 5.9 mW of balance and leaf cells, less a tree that costs 6.5
 mW less. The analog pads' open padres pins stay in every figure (32.7 mW).
+
+Clock cells by kind, counted as the cells that drive a net marked as a clock
+in each final DEF (``USE CLOCK``; the 69 original gates drive nets that the
+DEF does not mark, so only their copies are counted):
+
+.. code-block:: text
+
+   kind       cell                    release 1.0   release 1.1
+   gate       sg13g2_slgcp_1                 1846          1846
+   tree       sg13g2_buf_16                  1100           236
+   tree       sg13g2_buf_8                     28            51
+   tree       sg13g2_buf_4                     14           764
+   tree       sg13g2_buf_2                     55             8
+   tree       sg13g2_inv_1, sg13g2_mux2_2     3, 4          3, 4
+   balance    sg13g2_buf_2                   2263          1700
+   balance    sg13g2_buf_4                    177            24
+   balance    sg13g2_dlygate4sd1_1            320            36
+   balance    sg13g2_dlygate4sd2_1            201            17
+   balance    sg13g2_dlygate4sd3_1              4             3
+   leaf eco   sg13g2_buf_1                    299            50
+
+The 236 ``sg13g2_buf_16`` of release 1.1 are the trunk and the upper levels
+that the tree builder and the long-wire repair put in; they were not judged
+separately and are a candidate for a later release.
+
+Hand-off run
+------------
+
+``make views THREADS=4`` in the same checkout. All 20 files of the integration
+notes' Hand-off table are in ``build/kauri_trn/views/``.
+
+.. code-block:: text
+
+   timing summary: func slow_1p08V_125C, nothing missed
+   timing summary: func typ_1p20V_25C, nothing missed
+   timing summary: func fast_1p32V_m40C, 1 missed
+   timing summary: shift slow_1p08V_125C, nothing missed
+   timing summary: shift typ_1p20V_25C, nothing missed
+   timing summary: shift fast_1p32V_m40C, 1 missed
+   hold   -0.001  1  u_core.u_template_store.u_half_1.u_macro/A_DIN[41]  u_core.u_patch_capture.write_data[105]$_DFF_PP0_/Q
+   ir report: 4 nets, nothing over its limit
+
+The one miss is on the views' own extraction; the sign-off times the same path
+at +0.028 ns (hold, func, fast) and passes. It is not mended in this release.
+``scripts/port_figures.tcl`` on the views' SPEF:
+
+.. code-block:: text
+
+   ports: slow_1p08V_125C, 19 inputs, 13 outputs
+   inputs: transition at the pad pin 0.41 to 0.53 ns
+   outputs: pad delay 2.37 to 3.39 ns, transition 2.03 to 2.08 ns
+   ports: fast_1p32V_m40C, 19 inputs, 13 outputs
+   inputs: transition at the pad pin 0.17 to 0.22 ns
+   outputs: pad delay 1.04 to 1.53 ns, transition 0.94 to 0.98 ns
+
+Release run
+-----------
+
+``signoff run signoff/kauri_trn.toml --release --out build/signoff/release``
+in the same checkout, at commit e16ea8b, which holds the record that the
+whole run wrote:
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, placement, bench, antenna, parasitics,
+         electrical, slack, crossings, grid, corners, equiv, coverage, exceptions,
+         constrained, clocks, sdc, macros, power, rtl, ir, drc, lvs, routing,
+         gatesim, goals
+   FAIL  mutants      1 of 2 items passed, 1679 s
+         fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL kauri_trn (not signed off): 29 passed; failed: mutants;
+         not applicable: frozen, rebuilt, levels, faults
+
+As in release 1.0, the release bars allow nothing open, and the mutant bar
+fails them alone.
+
+Release 1.0 from its tag
+------------------------
+
+``make gds THREADS=6`` in a clean clone at the tag ``v1.0`` (commit aefe15c,
+which records run 012) built the chip from the RTL: its final DEF is byte for
+byte that of run 013, whose sign-off gave run 012's figures.
