@@ -107,7 +107,9 @@ then ``signoff run --only parasitics,slack,electrical,power,clocks`` and
    utilization 53.0%
 
 Without any clock leaf edit the clk registers spread 0.511 ns on the
-extracted wires, against 0.652 ns for release 1.0's trees (run 010). Setup
+extracted wires, against 0.652 ns for release 1.0's trees (run 010): the trees
+alone miss the 0.5 ns budget by 11 ps, so the clock leaf ECO is still needed,
+though for 52 leaves where release 1.0 needed 286. Setup
 passed without run 010's two adder resizes, whose instances this layout no
 longer has. Breakdown of that layout:
 
