@@ -12,6 +12,13 @@ PLATFORM    := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 RTL_FILES   := $(sort $(wildcard rtl/*.v))
 SDC_FILES   := constraints/func.sdc constraints/shift.sdc
+
+# Speed grades: one layout signs off at both. It is built and closed at the
+# 133 MHz grade's core period; the sign-off of each grade sets its own.
+GRADE_PERIOD_120 := 8.333
+GRADE_PERIOD_133 := 7.5
+LAYOUT_PERIOD    := $(GRADE_PERIOD_133)
+export CLK_PERIOD ?= $(LAYOUT_PERIOD)
 VIEW_FILES  := $(sort $(wildcard views/*))
 
 .PHONY: all test lint bench synth floorplan place cts route gds views signoff clean FORCE
@@ -23,7 +30,9 @@ $(STAMPS)/rtl.sha: FORCE
 	@scripts/content_stamp.sh $@ $(RTL_FILES)
 
 $(STAMPS)/sdc.sha: FORCE
-	@scripts/content_stamp.sh $@ $(SDC_FILES)
+	@mkdir -p $(@D)
+	@echo $(CLK_PERIOD) | cmp -s - $(STAMPS)/clk_period || echo $(CLK_PERIOD) > $(STAMPS)/clk_period
+	@scripts/content_stamp.sh $@ $(SDC_FILES) $(STAMPS)/clk_period
 
 $(STAMPS)/views.sha: FORCE
 	@scripts/content_stamp.sh $@ $(VIEW_FILES)
@@ -43,6 +52,9 @@ clean:
 # the floorplan rules, the supply feed points and the pad list against the
 # layout, the four-state reset check and the scan shift through every chain
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG_133 := signoff/$(DESIGN)_133.toml
+# The feed points stand in the part of the configuration that both grades share
+SIGNOFF_COMMON := signoff/$(DESIGN)_common.toml
 
 .PHONY: ci ci-function ci-early ci-pads
 
@@ -50,17 +62,19 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 .PHONY: power_sources check_power_sources
 
 power_sources: $(OUT)/2_floorplan.def
-	scripts/power_sources.py --write $< $(SIGNOFF_CONFIG)
+	scripts/power_sources.py --write $< $(SIGNOFF_COMMON)
 
 check_power_sources: $(OUT)/3_place.def
-	scripts/power_sources.py --check $< $(SIGNOFF_CONFIG)
+	scripts/power_sources.py --check $< $(SIGNOFF_COMMON)
 
 ci: ci-function unit_bench unit_bench_selftest bench_selftest place equiv ci-early check_floorplan check_floorplan_selftest \
     check_power_sources ci-pads xcheck scan_sim scan_sim_selftest
 	@echo "ci: every step passed"
 
+# The RTL's checks at the 120 MHz grade; design and bench again at the 133 MHz grade's clock
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG_133) --only design,bench --out $(BUILD)/signoff/ci-function-133
 
 # The pad list against the placed layout, whose pads are the final ones
 ci-pads: $(OUT)/3_place.def
@@ -68,9 +82,11 @@ ci-pads: $(OUT)/3_place.def
 
 ci-early: $(OUT)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/3_place.def --out $(BUILD)/signoff/ci-early
+	signoff run $(SIGNOFF_CONFIG_133) --early $(OUT)/3_place.def --out $(BUILD)/signoff/ci-early-133
 
-# Whole sign-off from a clean checkout: the command, then the project's own
-# checks on the final layout; every step runs, and the target fails if any did
+# Whole sign-off from a clean checkout: the command at each grade, one after the
+# other, then the project's own checks on the final layout; every step runs, and
+# the target fails if any did
 .PHONY: signoff
 
 signoff:

@@ -1,6 +1,14 @@
 # Kauri-TRN functional mode
 
-set clk_period 8.333
+# The core period is set once for each speed grade, as CLK_PERIOD in the
+# environment: 8.333 ns for the 120 MHz grade, 7.5 ns for the 133 MHz grade.
+# Every figure below that depends on it follows it: the divided clocks, each
+# clock's setup uncertainty of 3% of its period, the rst_n and irq budgets of
+# 30%, and the bounds of the asynchronous crossings.
+if {![info exists ::env(CLK_PERIOD)]} {
+    error "CLK_PERIOD is not set: 8.333 for the 120 MHz grade, 7.5 for the 133 MHz grade"
+}
+set clk_period $::env(CLK_PERIOD)
 set pix_period 10.0
 set spi_period 50.0
 
@@ -11,23 +19,26 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Core clock
 create_clock -name clk -period $clk_period [get_ports clk]
-set_clock_uncertainty -setup 0.25 [get_clocks clk]
+proc setup_uncertainty {period} {
+    return [format %.3f [expr {0.03 * $period}]]
+}
+set_clock_uncertainty -setup [setup_uncertainty $clk_period] [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # Result clocks
 create_generated_clock -name res_clk -source [get_ports clk] -edges {1 3 5} [get_ports res_clk]
-set_clock_uncertainty -setup 0.50 [get_clocks res_clk]
+set_clock_uncertainty -setup [setup_uncertainty [expr {2 * $clk_period}]] [get_clocks res_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks res_clk]
 
 # The divider sampled on the falling edge of clk, taken at the test mux, so that the tree builder sees a gate and not the register
 create_generated_clock -name res_phase_clk -source [get_ports clk] -edges {2 4 6} [get_pins u_core.u_clock_reset.u_res_phase_mux.u_cell/X]
-set_clock_uncertainty -setup 0.50 [get_clocks res_phase_clk]
+set_clock_uncertainty -setup [setup_uncertainty [expr {2 * $clk_period}]] [get_clocks res_phase_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks res_phase_clk]
 
 # Monitor clock
 # clk divided by 8, taken at the test mux after the divider for the same reason as res_phase_clk
 create_generated_clock -name mon_clk -source [get_ports clk] -divide_by 8 [get_pins u_core.u_clock_reset.u_mon_clk_mux.u_cell/X]
-set_clock_uncertainty -setup 2.00 [get_clocks mon_clk]
+set_clock_uncertainty -setup [setup_uncertainty [expr {8 * $clk_period}]] [get_clocks mon_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks mon_clk]
 
 # Pixel clock
@@ -94,9 +105,15 @@ set_false_path -hold -from [get_clocks spi_sclk] -to [concat $core_clocks [get_c
 set_false_path -hold -from $core_clocks -to [get_clocks {pix_clk spi_sclk}]
 
 # Pixel FIFO pointers
-# The Gray pointers are held to 8.0 ns, so that a pointer settles inside one core cycle.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_pins {u_core.u_pixel_rx.*_pointer_sync.stage1*/D}]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_pins {u_core.u_pixel_rx.*_pointer_sync.stage1*/D}]
+# A Gray pointer's bits must all settle at the far side within one period of the
+# clock that moves the pointer, so that at most one increment is in flight and the
+# write side never counts a free word that the read side has not yet freed. The
+# read pointer moves on clk, whose period is 7.5 ns at the 133 MHz grade, the
+# shortest of either pointer's clock at either grade. One layout serves both
+# grades, so both take the same bound of 7.0 ns, below that period.
+set gray_pointer_bound 7.0
+set_max_delay $gray_pointer_bound -ignore_clock_latency -from [get_clocks pix_clk] -to [get_pins {u_core.u_pixel_rx.*_pointer_sync.stage1*/D}]
+set_max_delay $gray_pointer_bound -ignore_clock_latency -from [get_clocks clk] -to [get_pins {u_core.u_pixel_rx.*_pointer_sync.stage1*/D}]
 
 # Chip select
 # spi_cs_n also enters the chip-select synchronizer on clk. A bound from a port counts its external

@@ -1,5 +1,5 @@
-# Kauri-TRN chip sign-off: the implementation's files, modes and views
-include = "signoff/kauri_trn.limits.toml"
+# Kauri-TRN chip sign-off, 120 MHz grade: the implementation's files, modes and views
+include = ["signoff/kauri_trn.limits.toml", "signoff/kauri_trn_common.toml"]
 design = "design.json"
 patience = 4
 
@@ -8,148 +8,13 @@ synth = "build/kauri_trn/1_synth.v"
 def = "build/kauri_trn/6_final.def"
 gds = "build/kauri_trn/6_final.gds"
 
+# The functional constraints take the grade's core period
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD = "8.333" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Pad cells at each corner: the kit's libraries at the core's 1.2 V
-[[corner]]
-name = "slow_1p08V_125C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
-
-[[corner]]
-name = "typ_1p20V_25C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
-
-[[corner]]
-name = "fast_1p32V_m40C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
-
-# Kit SRAMs
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-# The analog pad, by a view of its own without the kit's pad-to-pad connection
-[[macro]]
-name = "sg13g2_IOPadAnalog"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-lib = { slow = "signoff/sg13g2_IOPadAnalog.lib", typical = "signoff/sg13g2_IOPadAnalog.lib", fast = "signoff/sg13g2_IOPadAnalog.lib" }
-model = ["signoff/sg13g2_IOPadAnalog.v"]
-
-# The kit's pad cells and bond pads, which the layout places and the sign-off reads by their LEF and GDS
-[[macro]]
-name = "sg13g2_io"
-
-[[macro]]
-name = "bondpad_70x70"
-lib = { slow = "signoff/bondpad_70x70.lib", typical = "signoff/bondpad_70x70.lib", fast = "signoff/bondpad_70x70.lib" }
-model = ["signoff/bondpad_70x70.v"]
-
-# Temperature and supply monitor, a black box with views written from the mixed-signal figures
-[[macro]]
-name = "analog_monitor"
-lef = "views/analog_monitor.lef"
-lib = { slow = "views/analog_monitor_slow_1p08V_125C.lib", typical = "views/analog_monitor_typ_1p20V_25C.lib", fast = "views/analog_monitor_fast_1p32V_m40C.lib" }
-model = ["views/analog_monitor.v"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = []
-stage = "layout"
-reason = "scan flops and their chains are added after synthesis; functional mode holds scan_en low"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches of the scan chains, one at each link between two clock trees whose flops take the same edge; each feeds only the next scan input, and its reset is tied high"
-
-# The kit's extra rules run on one core and take over an hour on a die this size; a release leaves them out too
-[decks]
-extra_rules = false
-
-# Supplies enter at their pads: each core pad feeds its ring next to it, and each
-# analog pad the landing of its own strap stack. The points follow the floorplan in
-# flow/settings.tcl and move with it.
-[power]
-sources.VDD = [["TopMetal1", 2834.4, 2125], ["TopMetal2", 409, 2424.3], ["TopMetal2", 764, 2424.3], ["TopMetal2", 726, 331.32], ["TopMetal2", 1539, 331.32], ["TopMetal1", 331.2, 2370]]
-sources.VSS = [["TopMetal1", 2819.4, 631], ["TopMetal2", 586, 2409.3], ["TopMetal2", 941, 2409.3], ["TopMetal2", 455, 346.32], ["TopMetal2", 1810, 346.32], ["TopMetal1", 346.2, 386]]
-sources.AVDD = [["TopMetal1", 2616.49, 326], ["TopMetal1", 2701.49, 326]]
-sources.AVSS = [["TopMetal1", 2531.49, 326], ["TopMetal1", 2786.49, 326]]
-
-# The pixel capture flops are clocked on purpose behind the rest of the pix_clk
-# tree, at about 2.8 ns of insertion, so that the falling edge samples the middle
-# of the data window
-[[timing.offset]]
-name = ["u_core.u_pixel_rx.capture_*"]
-reason = "pixel capture clock delayed on purpose to centre sampling in the 4.5 to 10.8 ns window of the pixel port"
-
-# The irq register takes its clock about 1.0 ns ahead of the other registers, for
-# its output: its pad into the 5 pF board load takes over 3 ns of the port's budget
-[[timing.offset]]
-name = ["u_core.u_regfile.irq$_DFF_PP0_"]
-reason = "irq register clocked early on purpose for the output budget of the irq pad into 5 pF"
-
-# The output pads' Liberty limits (2.1 pF, 1.2 ns) lie below the 5 pF board load
-# that the specification gives, though their tables reach it
-[[timing.macro_pin]]
-name = ["u_pad_res_data_*/pad", "u_pad_res_valid/pad", "u_pad_res_last/pad", "u_pad_res_clk/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
-reason = "output pad into the 5 pF board load; the pad's tables cover it, its stated limit of 2.1 pF does not"
-
-# The analog pads' padres pin carries the kit's 15 pF model of the pad resistor
-# against a 0.3 pF limit; the monitor supplies use the pad pin, and padres drives nothing of ours
-[[timing.macro_pin]]
-name = ["u_pad_avdd_0/padres", "u_pad_avdd_1/padres", "u_pad_avss_0/padres", "u_pad_avss_1/padres"]
-reason = "analog pad resistor pin, left open; its own model puts 15 pF on it against a 0.3 pF limit"
-
-# Crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["spi_cs_n"]
-to = ["u_core.u_clock_reset.u_spi_cs_sync.stage1"]
-reason = "SPI chip select, an outside pin, seen by clk to arm the SPI reset"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_pixel_rx.read_pointer_gray", "u_core.u_pixel_rx.write_pointer_gray", "u_core.u_spi_slave.acknowledge_toggle", "u_core.u_spi_slave.request_toggle"]
-reason = "pixel FIFO Gray pointers and the SPI request and acknowledge toggles"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_clock_reset.soft_reset_any"]
-to = ["u_core.u_clock_reset.u_soft_reset_sync.stage1"]
-reason = "the OR of the two CONTROL soft reset bits, registered on clk, into pix_clk through its synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_core.u_clock_reset.u_pix_rst_sync.stage1", "u_core.u_clock_reset.u_pix_rst_sync.stage2"]
-reason = "the chip reset, released into pix_clk through its reset synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_pixel_rx.g_entry[*].fifo_word", "u_core.u_spi_slave.request_hold_addr", "u_core.u_spi_slave.request_hold_data", "u_core.u_spi_slave.request_hold_write", "u_core.u_spi_slave.read_data_hold"]
-reason = "FIFO words read behind the synchronized write pointer; SPI command, write data and read data held until the toggle that follows them has been synchronized"
-
-[[crossing]]
-scheme = "other"
-from = ["u_core.u_clock_reset.spi_armed", "u_core.u_clock_reset.u_core_rst_sync.stage2"]
-reason = "asynchronous resets of the SPI logic: spi_armed rises only while spi_cs_n is high, when spi_sclk has no edges, and the core reset's release while a transaction runs is held off by spi_armed, which stays low until spi_cs_n has been high"
-
-# In shift mode rst_n is timed as an input of its own, and the tester holds it high
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_core.u_clock_reset.u_core_rst_sync.stage1", "u_core.u_clock_reset.u_core_rst_sync.stage2"]
-modes = ["shift"]
-reason = "the chip reset into the core reset synchronizer in shift mode, where the tester holds rst_n high"
