@@ -114,119 +114,142 @@ module normalizer (
     wire template_usable = !template_variance[32] && (template_variance[31:0] >= 32'd4096);
     wire replaces = left_term > right_term;
 
-    // Shared multiplier
-    reg  [19:0] operand_a;
-    reg  [19:0] operand_b;
+    // Sequencer
+    wire result_free = !result_valid || result_ready;
+
+    reg  [3:0]  next_state;
 
     always @* begin
+        next_state = state;
         case (state)
             ACCEPT: begin
-                operand_a = {4'd0, stats_first ? stats_tsum : template_sum};
-                operand_b = {4'd0, stats_wsum};
+                if (accept)
+                    next_state = stats_skip ? RESULT : WINDOW_SQUARE;
             end
             WINDOW_SQUARE: begin
-                operand_a = {4'd0, record_wsum};
-                operand_b = {4'd0, record_wsum};
+                next_state = CORRELATION_SQUARE;
             end
             CORRELATION_SQUARE: begin
-                operand_a = nr;
-                operand_b = nr;
+                next_state = TEST;
             end
             TEST: begin
-                operand_a = peak_square[19:0];
-                operand_b = vr;
+                if (candidate && peak_valid)
+                    next_state = RIGHT_HIGH;
+                else
+                    next_state = record_last ? TEMPLATE_SQUARE : ACCEPT;
             end
             RIGHT_HIGH: begin
-                operand_a = peak_square[39:20];
-                operand_b = candidate_vr;
+                next_state = LEFT_LOW;
             end
             LEFT_LOW: begin
-                operand_a = correlation_square[19:0];
-                operand_b = peak_vr;
+                next_state = LEFT_HIGH;
             end
             LEFT_HIGH: begin
-                operand_a = correlation_square[39:20];
-                operand_b = peak_vr;
+                next_state = record_last ? TEMPLATE_SQUARE : ACCEPT;
             end
             TEMPLATE_SQUARE: begin
-                operand_a = {4'd0, template_sum};
-                operand_b = {4'd0, template_sum};
+                next_state = TEMPLATE_VARIANCE;
+            end
+            TEMPLATE_VARIANCE: begin
+                next_state = DENOMINATOR;
+            end
+            DENOMINATOR: begin
+                next_state = (peak_valid && template_usable) ? CLAMP : RESULT;
+            end
+            CLAMP: begin
+                next_state = (peak_square >= product) ? RESULT : DIVIDE;
+            end
+            DIVIDE: begin
+                if (divide_count == 4'd15)
+                    next_state = RESULT;
             end
             default: begin
-                operand_a = peak_vr;
-                operand_b = vtr;
+                if (result_free)
+                    next_state = ACCEPT;
             end
         endcase
     end
+
+    // The multiplier's operand select, one-hot and registered beside the state
+    // from the same next state, so that no state decode lies ahead of the
+    // multiplier (at 7.5 ns the decode and multiply from state missed setup at
+    // slow). Bits: accept, window square, correlation square, test, right high,
+    // left low, left high, template square, and the rest.
+    localparam SELECT_ACCEPT             = 0;
+    localparam SELECT_WINDOW_SQUARE      = 1;
+    localparam SELECT_CORRELATION_SQUARE = 2;
+    localparam SELECT_TEST               = 3;
+    localparam SELECT_RIGHT_HIGH         = 4;
+    localparam SELECT_LEFT_LOW           = 5;
+    localparam SELECT_LEFT_HIGH          = 6;
+    localparam SELECT_TEMPLATE_SQUARE    = 7;
+    localparam SELECT_OTHER              = 8;
+
+    function [8:0] operand_select_of(input [3:0] of_state);
+        begin
+            operand_select_of = 9'd0;
+            case (of_state)
+                ACCEPT:             operand_select_of[SELECT_ACCEPT] = 1'b1;
+                WINDOW_SQUARE:      operand_select_of[SELECT_WINDOW_SQUARE] = 1'b1;
+                CORRELATION_SQUARE: operand_select_of[SELECT_CORRELATION_SQUARE] = 1'b1;
+                TEST:               operand_select_of[SELECT_TEST] = 1'b1;
+                RIGHT_HIGH:         operand_select_of[SELECT_RIGHT_HIGH] = 1'b1;
+                LEFT_LOW:           operand_select_of[SELECT_LEFT_LOW] = 1'b1;
+                LEFT_HIGH:          operand_select_of[SELECT_LEFT_HIGH] = 1'b1;
+                TEMPLATE_SQUARE:    operand_select_of[SELECT_TEMPLATE_SQUARE] = 1'b1;
+                default:            operand_select_of[SELECT_OTHER] = 1'b1;
+            endcase
+        end
+    endfunction
+
+    reg  [8:0]  operand_select;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state <= ACCEPT;
+            operand_select <= operand_select_of(ACCEPT);
+            divide_count <= 4'd0;
+        end else if (clear) begin
+            state <= ACCEPT;
+            operand_select <= operand_select_of(ACCEPT);
+            divide_count <= 4'd0;
+        end else begin
+            state <= next_state;
+            operand_select <= operand_select_of(next_state);
+            if (state == CLAMP)
+                divide_count <= 4'd0;
+            else if (state == DIVIDE)
+                divide_count <= divide_count + 4'd1;
+        end
+    end
+
+    // Shared multiplier, its operands selected by the registered one-hot select
+    wire [19:0] operand_a =
+        ({20{operand_select[SELECT_ACCEPT]}}             & {4'd0, stats_first ? stats_tsum : template_sum}) |
+        ({20{operand_select[SELECT_WINDOW_SQUARE]}}      & {4'd0, record_wsum}) |
+        ({20{operand_select[SELECT_CORRELATION_SQUARE]}} & nr) |
+        ({20{operand_select[SELECT_TEST]}}               & peak_square[19:0]) |
+        ({20{operand_select[SELECT_RIGHT_HIGH]}}         & peak_square[39:20]) |
+        ({20{operand_select[SELECT_LEFT_LOW]}}           & correlation_square[19:0]) |
+        ({20{operand_select[SELECT_LEFT_HIGH]}}          & correlation_square[39:20]) |
+        ({20{operand_select[SELECT_TEMPLATE_SQUARE]}}    & {4'd0, template_sum}) |
+        ({20{operand_select[SELECT_OTHER]}}              & peak_vr);
+    wire [19:0] operand_b =
+        ({20{operand_select[SELECT_ACCEPT]}}             & {4'd0, stats_wsum}) |
+        ({20{operand_select[SELECT_WINDOW_SQUARE]}}      & {4'd0, record_wsum}) |
+        ({20{operand_select[SELECT_CORRELATION_SQUARE]}} & nr) |
+        ({20{operand_select[SELECT_TEST]}}               & vr) |
+        ({20{operand_select[SELECT_RIGHT_HIGH]}}         & candidate_vr) |
+        ({20{operand_select[SELECT_LEFT_LOW]}}           & peak_vr) |
+        ({20{operand_select[SELECT_LEFT_HIGH]}}          & peak_vr) |
+        ({20{operand_select[SELECT_TEMPLATE_SQUARE]}}    & {4'd0, template_sum}) |
+        ({20{operand_select[SELECT_OTHER]}}              & vtr);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             product <= 40'd0;
         else if (state != ACCEPT || stats_valid)
             product <= operand_a * operand_b;
-    end
-
-    // Sequencer
-    wire result_free = !result_valid || result_ready;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            state <= ACCEPT;
-            divide_count <= 4'd0;
-        end else if (clear) begin
-            state <= ACCEPT;
-            divide_count <= 4'd0;
-        end else begin
-            case (state)
-                ACCEPT: begin
-                    if (accept)
-                        state <= stats_skip ? RESULT : WINDOW_SQUARE;
-                end
-                WINDOW_SQUARE: begin
-                    state <= CORRELATION_SQUARE;
-                end
-                CORRELATION_SQUARE: begin
-                    state <= TEST;
-                end
-                TEST: begin
-                    if (candidate && peak_valid)
-                        state <= RIGHT_HIGH;
-                    else
-                        state <= record_last ? TEMPLATE_SQUARE : ACCEPT;
-                end
-                RIGHT_HIGH: begin
-                    state <= LEFT_LOW;
-                end
-                LEFT_LOW: begin
-                    state <= LEFT_HIGH;
-                end
-                LEFT_HIGH: begin
-                    state <= record_last ? TEMPLATE_SQUARE : ACCEPT;
-                end
-                TEMPLATE_SQUARE: begin
-                    state <= TEMPLATE_VARIANCE;
-                end
-                TEMPLATE_VARIANCE: begin
-                    state <= DENOMINATOR;
-                end
-                DENOMINATOR: begin
-                    state <= (peak_valid && template_usable) ? CLAMP : RESULT;
-                end
-                CLAMP: begin
-                    state <= (peak_square >= product) ? RESULT : DIVIDE;
-                    divide_count <= 4'd0;
-                end
-                DIVIDE: begin
-                    divide_count <= divide_count + 4'd1;
-                    if (divide_count == 4'd15)
-                        state <= RESULT;
-                end
-                default: begin
-                    if (result_free)
-                        state <= ACCEPT;
-                end
-            endcase
-        end
     end
 
     // Record registers
