@@ -39,6 +39,29 @@ if {[llength $sram_clock_pins] == 0} {
     error "no open SRAM clock pin to hang on the tree"
 }
 
+# The read-data registers of an SRAM: the flops whose D pin its DOUT pins drive,
+# by their clock pins
+set sram_groups [dict create]
+proc read_register_clock_pins {inst} {
+    set pins {}
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || ![regexp {^[AB]_DOUT\[[0-9]+\]$} [get_property $pin lib_pin_name]]} {
+            continue
+        }
+        foreach load [get_pins -of_objects $net -filter "direction == input"] {
+            set load_cell [get_cells -of_objects $load]
+            if {[string match sg13g2_*df* [get_property $load_cell ref_name]] && [get_property $load lib_pin_name] eq "D"} {
+                lappend pins {*}[get_pins -of_objects $load_cell -filter "is_register_clock"]
+            }
+        }
+    }
+    if {[llength $pins] == 0} {
+        error "no read register behind [$inst getName]"
+    }
+    return [lsort -unique $pins]
+}
+
 estimate_parasitics -placement
 
 # Balance
@@ -457,8 +480,11 @@ foreach {clock skip_pattern} {clk {} pix_clk u_core.u_pixel_rx.capture_*} {
                 lassign [pin_location [lindex $iterms 0]] pin_x pin_y
                 set side [expr {[$inst getOrient] eq "MX" ? 1 : -1}]
                 set pins [lmap entry [lsearch -all -inline -index 0 $sram_clock_pins $inst_name] {get_pins $inst_name/[lindex $entry 1]}]
-                set net_name [hang_pins [string map {. _} $inst_name] $iterms $pins [expr {$target - $sram_clock_lead - $hang_delay}] \
+                # Hung early by the balance tolerance, then delayed to its lead
+                set net_name [hang_pins [string map {. _} $inst_name] $iterms $pins \
+                    [expr {$target - $sram_clock_lead - $balance_tolerance - $hang_delay}] \
                     $pin_x [expr {$pin_y + $side * 22.0}]]
+                dict set sram_groups [string map {. _} $inst_name] [read_register_clock_pins $inst]
                 if {$net_name eq {}} {
                     error "no tree net has room for $inst_name"
                 }
@@ -629,12 +655,21 @@ set pixel_arrivals [lmap entry [concat {*}[dict values [leaf_arrivals pix_clk u_
 puts [format "cts: pix_clk registers %d, arrival %.3f to %.3f" [llength $pixel_arrivals] \
     [tcl::mathfunc::min {*}$pixel_arrivals] [tcl::mathfunc::max {*}$pixel_arrivals]]
 
-# Delay cells bring each hung group to its target
+# Delay cells bring each hung group to its target. An SRAM's target is its lead
+# ahead of the earliest of its own read-data registers.
+proc group_target {name target} {
+    if {[dict exists $::sram_groups $name]} {
+        set earliest [tcl::mathfunc::min {*}[lmap pin [dict get $::sram_groups $name] {get_property $pin arrival_max_rise}]]
+        return [expr {$earliest - $::sram_clock_lead}]
+    }
+    return $target
+}
 for {set pass 0} {$pass < 4} {incr pass} {
     estimate_parasitics -placement
     set added 0
     foreach group $hang_groups {
         lassign $group name clock_net iterms pins target
+        set target [group_target $name $target]
         set arrival [mean [lmap pin $pins {get_property $pin arrival_max_rise}]]
         set deficit [expr {$target - $arrival}]
         if {$deficit < $balance_tolerance} {
@@ -652,6 +687,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
 }
 foreach group $hang_groups {
     lassign $group name clock_net iterms pins target
+    set target [group_target $name $target]
     puts [format "cts: %-45s target %.3f, arrival %.3f" $name $target [mean [lmap pin $pins {get_property $pin arrival_max_rise}]]]
 }
 connect_supplies
@@ -716,8 +752,9 @@ detailed_placement
 estimate_parasitics -placement
 foreach entry $hung {
     lassign $entry inst_name pin net_name
-    puts [format "cts: %-45s on %-24s lead %.3f" $inst_name $net_name \
-        [expr {$register_mean - [get_property [get_pins $inst_name/$pin] arrival_max_rise]}]]
+    set earliest [tcl::mathfunc::min {*}[lmap p [dict get $sram_groups [string map {. _} $inst_name]] {get_property $p arrival_max_rise}]]
+    puts [format "cts: %-45s on %-24s lead %.3f on the earliest read register" $inst_name $net_name \
+        [expr {$earliest - [get_property [get_pins $inst_name/$pin] arrival_max_rise]}]]
 }
 set monitor_arrivals [monitor_interface_arrivals]
 puts [format "cts: monitor interface, falling edge of mon_clk, arrival %.3f to %.3f" \

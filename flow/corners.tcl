@@ -1,6 +1,7 @@
 # Libraries, views and constraints at the slow and fast corners, for the stages from the clock tree on
 
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/sram_read.tcl
 
 set_thread_count $::env(NUM_CORES)
 
@@ -29,6 +30,7 @@ foreach {corner view_corner} $view_corners {
 proc load_stage {stage} {
     read_db $::env(RESULTS_DIR)/$stage.odb
     read_constraints
+    keep_sram_read_nets
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_dont_use $::env(DONT_USE_CELLS)
@@ -46,6 +48,7 @@ proc connect_supplies {} {
 proc load_def {stage} {
     read_def $::env(RESULTS_DIR)/$stage.def
     read_constraints
+    keep_sram_read_nets
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_dont_use $::env(DONT_USE_CELLS)

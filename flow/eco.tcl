@@ -23,22 +23,21 @@ global_route -start_incremental
 # Pixel reset synchronizer, removal in shift
 # In shift the synchronizer's flops take clk through the pixel clock mux, about
 # 3.1 ns after the pad at slow, and rst_n reached their reset pins 0.72 ns too
-# early for removal (sign-off, shift, slow). Two delay cells ahead of both reset
-# pins add about 1.2 ns at slow and 0.6 ns at fast; the func bound of 8.3 ns on
-# rst_n into pix_clk keeps over 2 ns of room.
+# early for removal (sign-off, shift, slow). Each delay cell ahead of both reset
+# pins adds about 0.6 ns at slow and 0.3 ns at fast; the count is in the settings.
 set reset_pins [get_pins {u_core.u_clock_reset.u_pix_rst_sync.stage*/RESET_B}]
 if {[llength $reset_pins] != 2} {
     error "eco: the pixel reset synchronizer has [llength $reset_pins] reset pins, not 2"
 }
 lappend touched [[sta::sta_to_db_pin [lindex $reset_pins 0]] getNet]
-foreach index {0 1} {
+for {set index 0} {$index < [llength $pixel_reset_delay_cells]} {incr index} {
     lassign [[[sta::sta_to_db_pin [lindex $reset_pins 0]] getInst] getLocation] x y
-    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $reset_pins \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 3.78}]] \
+    insert_buffer -buffer_cell [lindex $pixel_reset_delay_cells $index] -load_pins $reset_pins \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 3.78 * ($index / 2 + 1)}]] \
         -buffer_name pixel_reset_delay_$index -net_name pixel_reset_delayed_$index
     lappend touched [[sta::sta_to_db_pin [lindex $reset_pins 0]] getNet]
 }
-puts "eco: two delay cells ahead of u_pix_rst_sync's reset pins"
+puts "eco: [llength $pixel_reset_delay_cells] delay cells ahead of u_pix_rst_sync's reset pins"
 
 # Setup at slow
 # Cells of the routed layout resized where the sign-off's timing misses, as

@@ -15,6 +15,7 @@ if {$::env(GPL_ROUTABILITY_DRIVEN)} {
     lappend placement_options -routability_driven
 }
 global_placement {*}$placement_options
+place_sram_read_registers
 
 source [file dirname [info script]]/scan_stitch.tcl
 

@@ -163,8 +163,17 @@ set early_clock_pins {
 # from the SPI clock mux, for spi_miso's budget in shift, where that mux gives clk
 set root_clock_pins {{u_core.u_spi_slave.miso_q$_DFF_NP0_/CLK}}
 set balance_cells_by_delay {sg13g2_dlygate4sd3_1 0.75 sg13g2_dlygate4sd2_1 0.45 sg13g2_dlygate4sd1_1 0.35 sg13g2_buf_2 0.1}
-# The SRAMs' clock pins are hung that much ahead of the register tree, for their read path.
-set sram_clock_lead 0.4
+# SRAM clock lead, per macro: the macro's clock pin takes its edge this much ahead
+# of the earliest of its own read-data registers (plan, Timing budgets at the slow
+# corner). Bounds: at least the slowest read at the 133 MHz grade less the period
+# after uncertainty (0.04 ns) with the estimate's error on extracted wires (0.15 ns);
+# at most the period after uncertainty less the longest SRAM input path at a lead
+# of zero (5.73 ns, the map store's enable, its 0.97 ns setup included) and a
+# margin of 0.35 ns. The balance hangs each macro early by the balance tolerance
+# and then delays it to the lead.
+set sram_clock_lead 0.6
+set sram_lead_min 0.2
+set sram_lead_max 1.2
 # Delay cells in the pixel capture clock move its falling edge to the middle of the
 # 4.5 to 10.8 ns data window. The target is the capture flops' insertion delay at slow.
 set capture_delay_cell sg13g2_dlygate4sd3_1
@@ -174,6 +183,14 @@ set ::env(HOLD_SLACK_MARGIN) 0.1
 # Shift hold is repaired on placement estimates, and came out 9 ps short after
 # routing with the margin of func
 set shift_hold_margin 0.12
+# Delay cells ahead of the pixel reset synchronizer's reset pins, from the pins
+# back. They set rst_n's arrival there between removal in shift (the flops then
+# take clk through the pixel clock mux, about 3.5 ns after the pad at slow) and
+# the func bound of one core period on rst_n into pix_clk. With four of the
+# longest the layout built at 7.5 ns read func -0.532 ns and shift hold +1.494 ns
+# (slow) and +0.537 ns (fast) in the sign-off; each such cell is about 0.59 ns at
+# slow and 0.24 ns at fast, the shortest about 0.35 and 0.15.
+set pixel_reset_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1}
 
 # Routing
 set global_route_adjustments {Metal1 0.5 Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}

@@ -1,6 +1,7 @@
 # Libraries, views and constraints shared by every layout stage
 
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/sram_read.tcl
 
 set_thread_count $::env(NUM_CORES)
 
@@ -32,6 +33,7 @@ proc load_stage {stage} {
         read_db $::env(RESULTS_DIR)/$stage.odb
         read_sdc $::env(SDC_FILE)
         set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+        keep_sram_read_nets
     }
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_dont_use $::env(DONT_USE_CELLS)

@@ -206,6 +206,60 @@ foreach group {"clk registers" "pix_clk registers" "pix_clk capture cluster" "mo
     }
 }
 
+# SRAM clock lead, per macro: the earliest active-edge arrival at the clock pins
+# of the macro's own read-data registers less the arrival at the macro's clock
+# pin, both on the late side at slow. Each read register takes its data straight
+# from the macro's pin, with no cell between. The bounds are the plan's (Timing
+# budgets at the slow corner) and stand in flow/settings.tcl.
+set sram_macros 0
+foreach inst [get_cells -hierarchical *] {
+    if {![string match RM_IHPSG13_* [get_property $inst ref_name]]} {
+        continue
+    }
+    set name [get_full_name $inst]
+    incr sram_macros
+    set register_pins {}
+    set clock_pins {}
+    foreach pin [get_pins -of_objects $inst] {
+        set port [get_property $pin lib_pin_name]
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            continue
+        }
+        if {[regexp {^[AB]_CLK$} $port]} {
+            lappend clock_pins $pin
+        }
+        if {![regexp {^[AB]_DOUT\[[0-9]+\]$} $port]} {
+            continue
+        }
+        foreach load [get_pins -of_objects $net -filter "direction == input"] {
+            set load_cell [get_cells -of_objects $load]
+            set master [get_property $load_cell ref_name]
+            if {[string match sg13g2_*df* $master] && [get_property $load lib_pin_name] eq "D"} {
+                lappend register_pins {*}[get_pins -of_objects $load_cell -filter "is_register_clock"]
+            } else {
+                fail "$name/$port drives [get_full_name $load_cell] ($master), not a read register's D pin"
+            }
+        }
+    }
+    if {[llength $clock_pins] == 0 || [llength $register_pins] == 0} {
+        fail "$name: [llength $clock_pins] clock pins and [llength $register_pins] read registers found"
+        continue
+    }
+    set macro_arrival [tcl::mathfunc::max {*}[lmap pin $clock_pins {get_property $pin arrival_max_rise}]]
+    set register_pins [lsort -unique $register_pins]
+    set register_arrival [tcl::mathfunc::min {*}[lmap pin $register_pins {get_property $pin arrival_max_rise}]]
+    set lead [expr {$register_arrival - $macro_arrival}]
+    puts [format "clock SRAM lead %-45s %.3f ns (macro %.3f, earliest of %d read registers %.3f; bounds %.2f to %.2f)" \
+        $name $lead $macro_arrival [llength $register_pins] $register_arrival $sram_lead_min $sram_lead_max]
+    if {$lead < $sram_lead_min || $lead > $sram_lead_max} {
+        fail [format "%s: SRAM clock lead %.3f ns is outside %.2f to %.2f ns" $name $lead $sram_lead_min $sram_lead_max]
+    }
+}
+if {$sram_macros == 0} {
+    fail "no SRAM macro found"
+}
+
 if {$failures > 0} {
     puts "clock tree check: $failures failures"
     exit 1
