@@ -13,14 +13,14 @@ PNR_ENV = DESIGN=$(DESIGN) RESULTS_DIR=$(OUT) SDC_FILE=constraints/func.sdc VIEW
 .PHONY: check_floorplan check_floorplan_selftest layout_picture final
 
 # Each stage is redone when its own scripts or the settings change
-STAGE_SCRIPTS_floorplan := setup floorplan pads macros scan_swap pdn analog_straps
-STAGE_SCRIPTS_place     := setup place scan_stitch
-STAGE_SCRIPTS_tree      := corners clock_tree
-STAGE_SCRIPTS_balance   := corners clock_balance
-STAGE_SCRIPTS_cts       := corners cts
-STAGE_SCRIPTS_shift     := corners shift_hold
-STAGE_SCRIPTS_route     := corners route row_fill
-STAGE_SCRIPTS_final     := corners finish eco
+STAGE_SCRIPTS_floorplan := setup sram_read floorplan pads macros scan_swap pdn analog_straps
+STAGE_SCRIPTS_place     := setup sram_read place scan_stitch
+STAGE_SCRIPTS_tree      := corners sram_read clock_tree
+STAGE_SCRIPTS_balance   := corners sram_read clock_balance
+STAGE_SCRIPTS_cts       := corners sram_read cts
+STAGE_SCRIPTS_shift     := corners sram_read shift_hold
+STAGE_SCRIPTS_route     := corners sram_read route row_fill
+STAGE_SCRIPTS_final     := corners sram_read finish eco
 # and its data: the clock leaf table that the ECO applies
 STAGE_DATA_final        := flow/clock_leaf_delays.txt
 
@@ -186,8 +186,12 @@ $(VIEW_OUT)/$(DESIGN)_timing_%.rpt: $(OUT)/6_final.odb $(VIEW_SPEFS) $(SDC_FILES
 # Sign-off of the layout from a clean build; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
+# Both grades judge the one layout, each with its own configuration and record
 signoff-run: $(OUT)/6_final.gds $(OUT)/6_final.def
-	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN) $(SIGNOFF_FLAGS)
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(DESIGN)_133.toml --out $(BUILD)/signoff/$(DESIGN)_133 $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
 
 # Own checks on the final layout, each with a case that it must reject
 FINAL_LEFS := views/analog_monitor.lef $(ORFS_IHP)/lef/sg13g2_stdcell.lef $(ORFS_IHP)/lef/sg13g2_io.lef \
@@ -231,6 +235,12 @@ layout_checks_selftest: $(OUT)/6_final.def
 	    openroad -exit -no_init scripts/check_clock_tree.tcl > $(LOGS)/check_clock_tree_selftest.log 2>&1; then \
 	    echo "clock tree check passed a late clock"; exit 1; fi
 	@grep "^FAIL" $(LOGS)/check_clock_tree_selftest.log | head -n 3
+	@if CHECK_DEF=$(OUT)/6_final.def SDC_FILE=tests/cases/late_sram_clocks.sdc VIEW_DIR=views \
+	    openroad -exit -no_init scripts/check_clock_tree.tcl > $(LOGS)/check_clock_tree_sram_selftest.log 2>&1; then \
+	    echo "clock tree check passed late SRAM clocks"; exit 1; fi
+	@grep -q "^FAIL: .*SRAM clock lead" $(LOGS)/check_clock_tree_sram_selftest.log || \
+	    { echo "clock tree check failed late SRAM clocks without naming a lead"; tail -n 5 $(LOGS)/check_clock_tree_sram_selftest.log; exit 1; }
+	@grep "^FAIL: .*SRAM clock lead" $(LOGS)/check_clock_tree_sram_selftest.log | head -n 3
 	tests/cases/analog_drop.sh $(SIGNOFF_RUN)/ir $(OUT)/selftest/analog_drop
 	@if scripts/check_analog_supply.py $(OUT)/selftest/analog_drop $(ORFS_IHP)/lef/sg13g2_tech.lef $(OUT)/6_final.def \
 	    > $(LOGS)/check_analog_supply_selftest.log 2>&1; then echo "analog supply check passed a 30 mV drop"; exit 1; fi
