@@ -33,6 +33,22 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # Parasitics
 # The kit's extraction rules hold one nominal model, so the slow and fast corners take
 # its capacitance times 1.12 and 0.88, as the sign-off's corners do.
+# The platform's setRC.tcl, read above for estimates, sets the cut layers to a tenth
+# of their resistance (2 ohm for Via1 to Via4), and extraction takes the cuts'
+# resistance from the technology: the views then read short wires faster than the
+# sign-off does, which read 1 ps of hold at fast on an SRAM data input that the
+# sign-off passed by 28 ps (release 1.1). The cuts go back to the technology's values,
+# as the sign-off's extraction sets them, before extracting.
+# Cut resistances in ohms: the technology LEF's, with Via3, whose value the LEF
+# leaves commented out, at the 20 ohms of the other cuts, as the sign-off takes them
+set extraction_cut_resistances {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+foreach {layer ohms} $extraction_cut_resistances {
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    if {$tech_layer eq "NULL"} {
+        error "no cut layer $layer"
+    }
+    $tech_layer setResistance $ohms
+}
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # The net from each port to its pad is the pad's and bond pad's own metal, which the
