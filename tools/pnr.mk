@@ -149,10 +149,14 @@ VIEW_OUT     := $(OUT)/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES   := func shift
 VIEW_SPEFS   := $(VIEW_CORNERS:%=$(VIEW_OUT)/$(DESIGN)_%.spef)
-VIEW_TIMING  := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEW_OUT)/$(DESIGN)_timing_$(mode)_%.rpt))
+# Each speed grade gets its own constraints and timing summaries; Liberty, SPEF,
+# abstract, netlist and GDS are those of the one layout
+VIEW_GRADES  := 120 133
+VIEW_SDCS    := $(foreach grade,$(VIEW_GRADES),$(VIEW_MODES:%=$(VIEW_OUT)/$(DESIGN)_$(grade)_%.sdc))
+VIEW_TIMING  := $(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEW_OUT)/$(DESIGN)_timing_$(grade)_$(mode)_%.rpt)))
 
 views: $(VIEW_OUT)/$(DESIGN).gds $(VIEW_OUT)/$(DESIGN).lef $(VIEW_OUT)/$(DESIGN).v \
-       $(VIEW_CORNERS:%=$(VIEW_OUT)/$(DESIGN)_%.lib) $(VIEW_SPEFS) $(VIEW_MODES:%=$(VIEW_OUT)/$(DESIGN)_%.sdc) \
+       $(VIEW_CORNERS:%=$(VIEW_OUT)/$(DESIGN)_%.lib) $(VIEW_SPEFS) $(VIEW_SDCS) \
        $(VIEW_OUT)/$(DESIGN)_pads.rst $(VIEW_TIMING) $(VIEW_OUT)/$(DESIGN)_ir.rpt
 	@grep -h "^timing summary:" $(VIEW_TIMING)
 	@tail -n 1 $(VIEW_OUT)/$(DESIGN)_ir.rpt
@@ -162,9 +166,14 @@ $(VIEW_OUT)/$(DESIGN).gds: $(OUT)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEW_OUT)/$(DESIGN)_%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# A grade's constraints stand alone: its core period ahead of the committed file
+define view_sdc
+$(VIEW_OUT)/$(DESIGN)_$(1)_%.sdc: constraints/%.sdc
+	@mkdir -p $$(@D)
+	{ echo "# Kauri-TRN $(1) MHz grade: the core period that the constraints below read"; \
+	  echo "set ::env(CLK_PERIOD) $(GRADE_PERIOD_$(1))"; echo; cat $$<; } > $$@
+endef
+$(foreach grade,$(VIEW_GRADES),$(eval $(call view_sdc,$(grade))))
 
 $(VIEW_OUT)/$(DESIGN)_%.lib $(VIEW_OUT)/$(DESIGN)_%.spef: $(OUT)/6_final.odb flow/views.tcl flow/settings.tcl $(VIEW_FILES)
 	@mkdir -p $(LOGS) $(VIEW_OUT)
@@ -174,10 +183,11 @@ $(VIEW_OUT)/$(DESIGN)_%.lib $(VIEW_OUT)/$(DESIGN)_%.spef: $(OUT)/6_final.odb flo
 $(VIEW_OUT)/$(DESIGN).lef $(VIEW_OUT)/$(DESIGN).v: $(VIEW_OUT)/$(DESIGN)_slow_1p08V_125C.lib
 	@test -s $@ || { echo "the slow views session wrote no $@"; exit 1; }
 
-# One session a mode and corner; the stem is the mode, then the corner
-$(VIEW_OUT)/$(DESIGN)_timing_%.rpt: $(OUT)/6_final.odb $(VIEW_SPEFS) $(SDC_FILES) $(VIEW_FILES) flow/settings.tcl \
+# One session a grade, mode and corner; the stem is the grade, the mode, then the corner
+$(VIEW_OUT)/$(DESIGN)_timing_%.rpt: $(OUT)/6_final.odb $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_FILES) flow/settings.tcl \
         scripts/timing_summary.tcl doc/interface.rst $(VIEW_OUT)/$(DESIGN)_clock_tree.rpt
-	$(PNR_ENV) SDC_FILE=constraints/$(word 1,$(subst _, ,$*)).sdc SUMMARY_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	$(PNR_ENV) SDC_FILE=$(VIEW_OUT)/$(DESIGN)_$(word 1,$(subst _, ,$*))_$(word 2,$(subst _, ,$*)).sdc \
+	    SUMMARY_MODE=$(word 2,$(subst _, ,$*)) VIEW_CORNER=$(word 3,$(subst _, ,$*)) \
 	    INTERFACE_DOC=doc/interface.rst CLOCK_TREE_REPORT=$(VIEW_OUT)/$(DESIGN)_clock_tree.rpt SUMMARY_REPORT=$@.partial \
 	    $(PNR) -exit scripts/timing_summary.tcl > $(LOGS)/views_timing_$*.log 2>&1 || \
 	    { tail -n 20 $(LOGS)/views_timing_$*.log; rm -f $@.partial $@; exit 1; }
