@@ -86,6 +86,14 @@ reason = "pixel capture clock delayed on purpose to centre sampling in the 4.5 t
 name = ["u_core.u_regfile.irq$_DFF_PP0_"]
 reason = "irq register clocked early on purpose for the output budget of the irq pad into 5 pF"
 
+# The monitor clock divider's flops take clk 1.6 ns ahead of the register target on
+# purpose, so that the monitor interface behind the divided clock's own tree stays
+# within the 3.5 ns insertion limit. Their only port path is rst_n into their reset
+# pins, which the tester holds high in shift.
+[[timing.offset]]
+name = ["u_core.u_clock_reset.mon_div*"]
+reason = "monitor clock divider clocked early on purpose, for the insertion delay of the monitor interface behind the divided clock"
+
 # The output pads' Liberty limits (2.1 pF, 1.2 ns) lie below the 5 pF board load
 # that the specification gives, though their tables reach it
 [[timing.macro_pin]]
