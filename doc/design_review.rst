@@ -252,3 +252,89 @@ that shows it.
      - It moved to the east end beside them, and the second core supply
        pair took its place.
      - ``doc/pads.rst``
+
+Release 1.2 review: the 133 MHz grade
+-------------------------------------
+
+The 133 MHz grade changes the architecture's timing (the SRAM clock lead, a
+register in the normalizer, the crossing bounds), so it gets the same kind of
+table: each case with the test or run that answers it. The runs are those of
+runs/015 and runs/016 on the release 1.2 layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - #
+     - Case
+     - Severity
+     - What was done
+     - Test or run
+   * - G1
+     - The SRAM clock lead is defined per macro, against the earliest clock of
+       that macro's own read registers, on the sign-off's extraction, with a
+       lower bound from the slowest read at 7.5 ns and an upper bound from the
+       macros' input setup; read registers sit at the pins with nothing between.
+     - must fix
+     - The plan derives the bounds, 0.2 and 1.2 ns (Timing budgets at the slow
+       corner). The tree hangs each macro to 0.6 ns ahead of its earliest read
+       register; the read registers move beside their data pins and their nets
+       are kept from repair. The clock tree check measures each macro and fails
+       outside the bounds or on a cell between macro and register, and fails a
+       case with the SRAM clocks made late.
+     - ``check_clock_tree``: leads 0.282 (line buffer lane 2) to 0.646 ns
+       (window buffer 1) on the sign-off's slow SPEF; the release 1.1 layout
+       fails it (leads -0.021 to +0.391 ns, 413 buffers between macros and
+       registers); ``layout_checks_selftest`` (``late_sram_clocks.sdc``)
+   * - G2
+     - The pixel FIFO's Gray pointers were bounded at 8.0 ns, longer than the
+       7.5 ns period of the read pointer's clock, so two increments could be in
+       flight.
+     - must fix
+     - Both pointers are bounded at 7.0 ns at both grades, under the shortest
+       period of either pointer's clock at either grade, with the reason in the
+       constraints.
+     - Sign-off slack and exceptions at both grades, runs/016
+   * - G3
+     - Each stage costs register bits, area and power against a 2.4 mW power
+       margin and about 50,000 um2 of utilization.
+     - should fix
+     - One stage only: the normalizer's 9-bit operand select (430 um2 in
+       synthesis). Synthesis at 7.5 ns built the faster adders that the
+       correlator and harris paths needed without RTL change; no pipeline stage
+       was added. The read-register buffers (413) are gone.
+     - runs/015 (cost table); power 104.25 mW at 120 MHz against 105, 1.67 mW
+       over release 1.1, most of it clock balance and leaf cells (runs/016)
+   * - G4
+     - The result port registers stood at 3.446 ns of insertion against
+       3.5 ns, 54 ps of margin; any new load near the clk pad could take it.
+     - should fix
+     - No load was added near the pad. The tree moved with the new netlist.
+     - ``check_clock_tree``: result port registers at 3.377 to 3.385 ns,
+       115 ps of margin
+   * - G5
+     - The bench is locked, and new pipeline registers could hide faults that
+       it does not see.
+     - should fix
+     - The mutant check ran on the changed RTL before the layout was judged.
+     - ``signoff run --only mutants``: 24 of 30 and 16 of 20 caught, the same
+       six survivors as release 1.1 (0, 4, 18, 19, 20, 24), none in the
+       normalizer; runs/016
+   * - G6
+     - The locked bench's monitor test fails at 7.5 ns: a conversion ends
+       between the bench's clearing write and its look at irq.
+     - note
+     - Listed in ``tb/pending`` with its cause; the release 1.1 RTL fails it
+       the same way at 7.5 ns, and it passes at 8.333 ns.
+     - ``make bench SIM_PERIOD=7.5 TEST=monitor``; sign-off bench at both
+       grades, runs/016
+   * - G7
+     - The hand-off views read hold -0.001 ns at fast on an SRAM data input
+       that the sign-off passed by 28 ps (release 1.1).
+     - must fix
+     - The views' extraction took the cut resistances of the platform's
+       estimate settings (2 ohms for Via1 to Via4); it now sets the
+       technology's values, as the sign-off does.
+     - Timing summary, func, fast, 133 MHz grade on the release 1.2 layout:
+       -0.043 ns with the old cuts, +0.011 ns with the technology's (sign-off
+       +0.010 ns); ``make views``, runs/016

@@ -449,6 +449,25 @@ Crossings:
      - clk, pix_clk
      - reset synchronizers
 
+Speed grades
+------------
+
+One layout is sold in two grades: 120 MHz (8.333 ns), the specification's, and
+133.3 MHz (7.5 ns), for parts that pass a functional test at the faster clock.
+The core period is set once for each grade, as CLK_PERIOD of the functional
+constraints, and every figure derived from it follows it: res_clk and
+res_phase_clk at twice the period, mon_clk at eight times (16.7 MHz at the faster
+grade), a setup uncertainty of 3% of each period, the 30% budgets of rst_n and
+irq, and the bounds of the asynchronous crossings. The layout is built and closed
+at 7.5 ns, and the 120 MHz grade's sign-off runs on the same layout. The pixel
+FIFO's Gray pointers are bounded at 7.0 ns at both grades, under the 7.5 ns period
+of the read pointer's clock, so that one increment at most is in flight.
+
+7.5 ns is the shortest period that the kit's SRAMs allow with single-cycle
+reads: 7.2 ns of derated read, the register's setup and 3% of uncertainty leave
+nothing below it without the SRAM clock lead, and a shorter period would need
+two-cycle reads, a different microarchitecture.
+
 Timing budgets at the slow corner
 ---------------------------------
 
@@ -457,11 +476,32 @@ and an uncertainty of 3% of each period; hold uses 50 ps at the slow and fast
 corners.
 
 **SRAM reads bind.** The kit's macros give data 6.4 to 6.9 ns after their clock,
-about 7.2 ns with the derate, against 8.08 ns after uncertainty. Read data
-therefore goes straight into a register in the SRAM wrapper, placed at the
-macro's pin edge, and the SRAM clock pins are balanced about 0.4 ns ahead of
-the register tree. Their inputs have several nanoseconds to spare, and the
-early clock helps their 0.85 to 1.05 ns input hold.
+about 7.2 ns with the derate, against 8.08 ns after uncertainty at the 120 MHz
+grade and 7.275 ns at the 133 MHz grade. Read data therefore goes straight into a
+register in the SRAM wrapper, with no cell between: the layout moves each read
+register beside its data pin after global placement and keeps the data nets from
+repair. Each macro's clock pin leads its own read registers.
+
+The lead of a macro is the earliest late-side arrival at the clock pins of that
+macro's read-data registers less the late-side arrival at the macro's clock pin,
+at slow, on the sign-off's extracted wires. Its bounds:
+
+- At least 0.2 ns. The slowest read at the 133 MHz grade is lane 2 of the line
+  buffer, 6.916 ns to B_DOUT with the derate; with 0.02 ns of wire and the scan
+  flop's 0.376 ns setup it needs 7.312 ns against the 7.275 ns left after
+  uncertainty, a lead of 0.04 ns. The rest, 0.15 ns, covers the difference
+  between the placement estimates on which the tree is balanced and the
+  extracted wires (up to 0.2 ns was seen between the two for one macro).
+- At most 1.2 ns. A lead takes the same time from the macro's input setup. At a
+  lead of about zero the longest input path, the map store's bank 2 enable from
+  the pixel receiver's row count, arrived 1.544 ns before its required time
+  (release 1.1 layout at 7.5 ns), its 0.97 ns enable setup included; 1.2 ns keeps
+  0.34 ns of that.
+
+The tree hangs each macro early by the balance tolerance and then delays it to
+0.6 ns ahead of its earliest read register; the clock tree check measures each
+macro against both bounds and fails outside them. Their inputs also gain hold
+from the early clock, against their 0.85 to 1.05 ns input hold.
 
 **Pixel port.** Data is valid from 4.5 to 10.8 ns after the rising edge of
 pix_clk at the pin and is captured on the falling edge, 5 ns after the rise.
@@ -696,3 +736,15 @@ ORed on clk before their synchronizer into pix_clk, and a write that cleared one
 bit and set the other could glitch the OR. The OR is now registered on clk, so
 the synchronizer's first stage sees a single register (``soft_reset_any`` in
 ``clock_reset``). This adds one clk cycle to a soft reset's way into pix_clk.
+
+A second change came with the 133 MHz grade. At 7.5 ns the normalizer's path from
+its state register through the state decode, the operand mux and the shared 20 x
+20 multiplier into ``product[36]`` missed setup at slow by 0.062 ns, and eleven
+product and remainder endpoints of the normalizer failed (layout of the release
+1.1 netlist resynthesized at 7.5 ns, sign-off extraction; runs/015). The operand
+select is now a 9-bit one-hot register, ``operand_select``, loaded from the next
+state beside the state register, so no decode stands ahead of the multiplier. It
+adds 9 register bits and no cycle; the sequence, the latency and the throughput
+are unchanged. A pipeline register in the multiplier was not taken: it would add
+a cycle to each of the normalizer's steps, by estimate up to 324 core cycles a landmark (81 records of up to four products)
+against the 206 that the throughput goal leaves.
