@@ -333,8 +333,11 @@ runs/015 and runs/016 on the release 1.2 layout.
        that the sign-off passed by 28 ps (release 1.1).
      - must fix
      - The views' extraction took the cut resistances of the platform's
-       estimate settings (2 ohms for Via1 to Via4); it now sets the
-       technology's values, as the sign-off does.
-     - Timing summary, func, fast, 133 MHz grade on the release 1.2 layout:
-       -0.043 ns with the old cuts, +0.011 ns with the technology's (sign-off
-       +0.010 ns); ``make views``, runs/016
+       estimate settings (2 ohms for Via1 to Via4) and ran in the router's
+       session. With the technology's cuts alone it read setup at slow
+       -0.105 ns where the sign-off read +0.032 ns. The views' parasitics now
+       come from an openroad session that extracts as the sign-off does.
+     - Timing summaries, func, 133 MHz grade, release 1.2 layout: hold at fast
+       -0.043 ns with the old extraction, setup at slow -0.105 ns with the
+       technology's cuts in the router, +0.010 and +0.031 ns now (sign-off
+       +0.010 and +0.032 ns); ``make views``, runs/016

@@ -43,14 +43,16 @@ the package drawing is made from it.
        ``_fast_1p32V_m40C.spef``
      - extracted parasitics of each corner
      - ``make views``, a session a corner
-   * - ``kauri_trn_func.sdc``, ``kauri_trn_shift.sdc``
-     - the constraints of each mode, as the layout and the sign-off read them
+   * - ``kauri_trn_GRADE_func.sdc``, ``kauri_trn_GRADE_shift.sdc``
+     - the constraints of each mode at each speed grade (GRADE 120 or 133),
+       as the sign-off reads them: the committed file behind one line that
+       sets the grade's core period (``CLK_PERIOD``, 8.333 or 7.5 ns)
      - ``make views``
    * - ``kauri_trn_pads.rst``
      - the pad list of this layout, written as the committed one is
      - ``make views``
-   * - ``kauri_trn_timing_MODE_CORNER.rpt``
-     - timing summary of each mode (func, shift) at each corner
+   * - ``kauri_trn_timing_GRADE_MODE_CORNER.rpt``
+     - timing summary of each grade, mode (func, shift) and corner
      - ``make views``, a session each
    * - ``kauri_trn_clock_tree.rpt``
      - the clock tree check's insertion and spread of the clocks at slow
@@ -72,6 +74,17 @@ that corner alone, since with several corners loaded one corner's numbers leak
 into another's views. The abstract and the netlist come from the slow session.
 The timing models are written in functional mode, and their arcs include the
 board driver and load of the constraints.
+
+The views' parasitics are extracted as the sign-off extracts them: by openroad
+from the final DEF (``flow/views_extract.tcl``), with the kit's rules and the cut
+layers at the technology LEF's resistances (Via3, whose value the LEF leaves
+commented out, at the 20 ohms of the other cuts). Release 1.1's views were
+extracted in the router's session with the cut resistances of the platform's
+estimate settings, 2 ohms for Via1 to Via4, and read hold 1 ps short where the
+sign-off passed. On the release 1.2 layout that extraction read hold at fast
+-0.043 ns; with the technology's cuts but still in the router, setup at slow
+-0.105 ns; the sign-off read +0.010 and +0.032 ns, and the views now read
++0.010 and +0.031 ns (133 MHz grade, functional mode).
 
 The kit's extraction rules hold one nominal model. The slow and fast SPEF
 therefore scale its capacitance by 1.12 and 0.88 on their ``*C_UNIT`` line, as
@@ -108,17 +121,7 @@ summary gives:
   (``SIGNOFF_RUN``), which ``make views`` also keeps as
   ``kauri_trn_clock_tree.rpt``.
 
-In the hand-off run of release 1.1 (run 014) every summary reports nothing
-missed but hold at fast, in both modes, on one endpoint:
-``u_core.u_template_store.u_half_1.u_macro/A_DIN[41]`` from
-``u_core.u_patch_capture.write_data[105]`` reads -0.001 ns on the views' own
-extraction. The sign-off reads +0.028 ns on the same path with its own
-extraction (functional mode, fast), and passes. The views' extraction reads
-hold about 0.03 ns more pessimistic than the sign-off's here; in release 1.0 it
-read +0.008 ns where the sign-off read +0.017 ns. Timing of the chip should be
-taken from the sign-off; the hand-off SPEF is for the package and board teams'
-own analysis, and on it this one path misses by 1 ps. It is not mended in this
-release.
+HANDOFF_RESULTS
 
 The last line says how many items were missed, and a list of them comes before
 it.
@@ -249,6 +252,60 @@ Liberty's leakage power. The 6.0 ns output figure is a "valid after" time,
 and the Liberty also uses it as the earliest change. That is safe here,
 because the controller captures on the falling edge of mon_clk, 33 ns after
 the rising edge that changes the outputs.
+
+Speed grades
+------------
+
+One die is sold in two grades. The layout was closed at the faster grade's
+period, and each grade has its own sign-off configuration, constraints and
+hand-off timing summaries; the Liberty, SPEF, abstract, netlist and GDS are the
+same files for both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - 
+     - 120 MHz grade
+     - 133 MHz grade
+   * - clk, res_clk, res_phase_clk, mon_clk
+     - 8.333, 16.667, 16.667 and 66.667 ns
+     - 7.5, 15.0, 15.0 and 60.0 ns (mon_clk 16.7 MHz)
+   * - Sign-off configuration
+     - ``signoff/kauri_trn.toml``
+     - ``signoff/kauri_trn_133.toml``
+   * - Constraints of the hand-off
+     - ``kauri_trn_120_func.sdc``, ``kauri_trn_120_shift.sdc``
+     - ``kauri_trn_133_func.sdc``, ``kauri_trn_133_shift.sdc``
+   * - Setup at slow, func (sign-off)
+     - +0.704 ns (worst of all modes and corners +0.622 ns)
+     - +0.032 ns
+   * - Hold, worst of both modes and three corners (sign-off)
+     - +0.009 ns
+     - +0.009 ns
+   * - Power at the workload (sign-off)
+     - 104.25 mW
+     - 107.92 mW
+   * - Verdict of the sign-off (runs/016)
+     - SIGNOFF OPEN: the mutant bar alone
+     - VERDICT_133
+
+Parts are sorted into the faster grade by a functional test at 7.5 ns: the chip
+has no at-speed scan capture (scan runs at 25 MHz), so the test is a
+functional pattern run at the grade's clock, for example the workload of the chip's
+testbench, a frame and map through the pixel port with every result compared.
+The testbench itself runs at the grade's clock with ``+period_ns=7.5``. At 7.5 ns
+its monitor test fails on its own timing (a conversion ends between its clearing
+write and its look at irq; ``tb/pending``), so a test program for the grade
+needs a monitor sequence of its own; the workload, reset, collision, SPI and
+limits tests pass at both periods.
+
+The monitor runs at 16.7 MHz in the faster grade, clk divided by 8 as before.
+Its setup (3.0 ns), hold (1.0 ns) and output (6.0 ns) figures are met at that
+clock (timing summaries of the 133 MHz grade, functional mode). A conversion
+takes the same 112 core cycles, 840 ns in place of 933 ns. The monitor's
+figures state no limit on its clock rate: its Liberty gives CLK no period and
+no pulse width, and its figures give none.
 
 Board
 -----

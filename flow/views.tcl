@@ -33,37 +33,19 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # Parasitics
 # The kit's extraction rules hold one nominal model, so the slow and fast corners take
 # its capacitance times 1.12 and 0.88, as the sign-off's corners do.
-# The platform's setRC.tcl, read above for estimates, sets the cut layers to a tenth
-# of their resistance (2 ohm for Via1 to Via4), and extraction takes the cuts'
-# resistance from the technology: the views then read short wires faster than the
-# sign-off does, which read 1 ps of hold at fast on an SRAM data input that the
-# sign-off passed by 28 ps (release 1.1). The cuts go back to the technology's values,
-# as the sign-off's extraction sets them, before extracting.
-# Cut resistances in ohms: the technology LEF's, with Via3, whose value the LEF
-# leaves commented out, at the 20 ohms of the other cuts, as the sign-off takes them
-set extraction_cut_resistances {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
-foreach {layer ohms} $extraction_cut_resistances {
-    set tech_layer [[ord::get_db_tech] findLayer $layer]
-    if {$tech_layer eq "NULL"} {
-        error "no cut layer $layer"
-    }
-    $tech_layer setResistance $ohms
+# The nominal SPEF comes from flow/views_extract.tcl, an openroad session that
+# extracts as the sign-off does. Release 1.1's views were extracted here, in the
+# router, with the platform's estimate settings for the cut layers (2 ohms for Via1
+# to Via4), and read hold at fast 1 ps short where the sign-off passed by 28 ps;
+# with the technology's cuts but the router's extraction they read setup at slow
+# 0.14 ns worse than the sign-off on the release 1.2 layout.
+set nominal_spef $::env(RESULTS_DIR)/views/$::env(DESIGN).nominal.spef
+if {![file exists $nominal_spef]} {
+    error "no $nominal_spef: run flow/views_extract.tcl first"
 }
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-
-# The net from each port to its pad is the pad's and bond pad's own metal, which the
-# pad's Liberty and the board load of the constraints stand for, so the SPEF leaves
-# these nets out. Left in, each would add about 1.6 pF to the board driver.
-set inner_nets {}
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [llength [$net getBTerms]] == 0} {
-        lappend inner_nets [$net getName]
-    }
-}
-write_spef -nets [get_nets $inner_nets] $view_name.nominal.spef
 
 set capacitance_scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
-set nominal [open $view_name.nominal.spef r]
+set nominal [open $nominal_spef r]
 set scaled [open $view_name.spef w]
 while {[gets $nominal line] >= 0} {
     if {[regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $line -> value unit]} {
@@ -73,7 +55,6 @@ while {[gets $nominal line] >= 0} {
 }
 close $nominal
 close $scaled
-file delete $view_name.nominal.spef
 read_spef $view_name.spef
 
 # Timing model
