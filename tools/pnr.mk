@@ -175,7 +175,14 @@ $(VIEW_OUT)/$(DESIGN)_$(1)_%.sdc: constraints/%.sdc
 endef
 $(foreach grade,$(VIEW_GRADES),$(eval $(call view_sdc,$(grade))))
 
-$(VIEW_OUT)/$(DESIGN)_%.lib $(VIEW_OUT)/$(DESIGN)_%.spef: $(OUT)/6_final.odb flow/views.tcl flow/settings.tcl $(VIEW_FILES)
+# The nominal parasitics, extracted by openroad from the final DEF as the sign-off
+# extracts them; each corner's session scales them
+$(VIEW_OUT)/$(DESIGN).nominal.spef: $(OUT)/6_final.def flow/views_extract.tcl flow/settings.tcl $(VIEW_FILES)
+	@mkdir -p $(LOGS) $(VIEW_OUT)
+	$(PNR_ENV) openroad -exit -no_init flow/views_extract.tcl > $(LOGS)/views_extract.log 2>&1 || \
+	    { tail -n 20 $(LOGS)/views_extract.log; rm -f $@ $@.partial; exit 1; }
+
+$(VIEW_OUT)/$(DESIGN)_%.lib $(VIEW_OUT)/$(DESIGN)_%.spef: $(OUT)/6_final.odb $(VIEW_OUT)/$(DESIGN).nominal.spef flow/views.tcl flow/settings.tcl $(VIEW_FILES)
 	@mkdir -p $(LOGS) $(VIEW_OUT)
 	$(PNR_ENV) VIEW_CORNER=$(firstword $(subst _, ,$*)) $(PNR) -exit flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || \
 	    { tail -n 20 $(LOGS)/views_$*.log; rm -f $(VIEW_OUT)/$(DESIGN)_$*.lib $(VIEW_OUT)/$(DESIGN)_$*.spef; exit 1; }
