@@ -19,3 +19,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 012-release,2026-12-22,405c130,signoff,0.215,0,0.017,0,0,1077572,"clock leaf ECO with smaller leaf drivers (61 resized, 305 cells) and whole sign-off from a clean checkout with --record: SIGNOFF OPEN, 28 passed, mutants open; every own check passes (utilization 53.97%, clk spread 0.450 ns); hand-off views; release run"
 013-pads-as-installed,2026-12-22,bf8f439,signoff,0.215,0,0.017,0,0,1077572,"release 1.0 layout rebuilt from a clean checkout with the kit's pad libraries read as installed and the analog pad by a view of its own: SIGNOFF OPEN, 28 passed, the same figures as run 012; mutant check at patience 16: the same limits and survivors"
 014-clock-power,2026-12-22,858678e,signoff,0.262,0,0.027,0,0,1027090,"release 1.1: gate copies clustered as registers, buf_4 leaves, shared balance delay, clock leaf table read from the new layout (52 leaves); whole sign-off from a clean checkout with --record: SIGNOFF OPEN, 28 passed, mutants open; power 102.59 mW (clock 24.6), clk spread 0.451 ns, utilization 53.0%"
+015-grade-133,2026-12-22,1340277,signoff,0.032,0,0.009,0,,1030360,"133 MHz grade: release 1.1 layout at 7.5 ns -0.546 ns (240 endpoints, 211 SRAM reads); synthesis and layout at 7.5 ns, SRAM lead per macro, read registers at the pins, the normalizer's select register, clock leaf table from the new layout; --only slack at 7.5 ns +0.032 ns, at 8.333 ns +0.622 ns"
+016-release-1.2,2026-12-22,90164ff,signoff,0.032,0,0.009,0,0,1030360,"whole sign-off of the release 1.2 layout from clean clones with --record: 120 MHz SIGNOFF OPEN 28 passed (mutants), 133 MHz SIGNOFF OPEN 25 passed (the locked bench's monitor test at 7.5 ns and the runs that stop on it); power 104.25 and 107.92 mW; release runs FAIL on those items alone; views of both grades miss nothing"
