@@ -121,7 +121,15 @@ summary gives:
   (``SIGNOFF_RUN``), which ``make views`` also keeps as
   ``kauri_trn_clock_tree.rpt``.
 
-HANDOFF_RESULTS
+In the hand-off run of release 1.2 (run 016: ``make views`` in the clean clone
+of that run, at 95c7cb4, on the release layout) every one of the twelve
+summaries, two grades by two modes by three corners, reports nothing missed.
+Functional mode at slow reads setup +0.703 ns at the 120 MHz grade and
++0.031 ns at the 133 MHz grade (``u_core.u_normalizer.window_variance[31]``
+from ``product[3]``), and hold +0.046 ns; at fast, hold +0.010 ns
+(``u_core.u_line_buffer.u_lane_3.u_macro/A_ADDR[4]`` from ``write_col[4]``), where
+the sign-off reads +0.704, +0.032, +0.046 and +0.010 ns. The IR report reads
+"ir report: 4 nets, nothing over its limit".
 
 The last line says how many items were missed, and a list of them comes before
 it.
@@ -172,8 +180,11 @@ The monitor is a black box from the mixed-signal team, with no layout of its
 own in the GDS. Its LEF abstract, Liberty at the three corners and behavioral
 model in ``views/`` were written from the team's figures. The table gives each
 figure, what the views hold for it and how the layout and timing hold to it.
-The report lines quoted are from the hand-off run of the release layout
-(run 014, commit 858678e, recorded in ``runs/014-clock-power.rst``).
+The report lines quoted are from the hand-off run of the release 1.1 layout
+(run 014, commit 858678e, recorded in ``runs/014-clock-power.rst``). Release 1.2
+did not quote them again; its timing summaries give the monitor's figures at
+both grades (Speed grades, below), and its monitor zone, supply and floorplan
+checks passed in run 016.
 
 .. list-table::
    :header-rows: 1
@@ -288,7 +299,8 @@ same files for both.
      - 107.92 mW
    * - Verdict of the sign-off (runs/016)
      - SIGNOFF OPEN: the mutant bar alone
-     - VERDICT_133
+     - SIGNOFF OPEN: the locked bench's monitor test at 7.5 ns, and the gate
+       simulations, coverage and mutant runs that stop on it (``tb/pending``)
 
 Parts are sorted into the faster grade by a functional test at 7.5 ns: the chip
 has no at-speed scan capture (scan runs at 25 MHz), so the test is a
@@ -302,7 +314,11 @@ limits tests pass at both periods.
 
 The monitor runs at 16.7 MHz in the faster grade, clk divided by 8 as before.
 Its setup (3.0 ns), hold (1.0 ns) and output (6.0 ns) figures are met at that
-clock (timing summaries of the 133 MHz grade, functional mode). A conversion
+clock: the timing summaries of the 133 MHz grade, functional mode, give
+"u_monitor/CLK runs on mon_clk, period 60.000 ns", 24.16 ns of setup slack at
+slow on its inputs (SEL) and 29.60 ns of hold (START), and 20.20 ns of setup
+slack at slow (DONE) and 35.75 ns of hold at fast (CODE[0]) behind its outputs
+(hand-off run of run 016). A conversion
 takes the same 112 core cycles, 840 ns in place of 933 ns. The monitor's
 figures state no limit on its clock rate: its Liberty gives CLK no period and
 no pulse width, and its figures give none.
@@ -375,7 +391,9 @@ Both modes' constraints give the board the same driver and load:
 
    * - Item
      - Constraint
-     - Measured (run 014 views, ``scripts/port_figures.tcl``)
+     - Measured (run 014 views, ``scripts/port_figures.tcl``; not measured
+       again in release 1.2, whose pads, package and board load are those of
+       release 1.1)
    * - Every input
      - driven by an ``sg13g2_buf_4``
      - 0.41 to 0.53 ns transition at the pad pin at slow, 0.17 to 0.22 ns at
@@ -413,7 +431,7 @@ after those of res_clk, and the constraints time the port from those edges
 with both clocks propagated. The timing summaries of functional mode measure
 the real edges on the routed layout, from the timer's propagated arrivals.
 
-.. list-table:: Rising edges after the rising edge of res_clk (ns, earliest and latest arrivals; run 014)
+.. list-table:: Rising edges after the rising edge of res_clk (ns, earliest and latest arrivals; run 014, release 1.1; release 1.2's timing summaries measure the same edges again and pass, with the result port registers at 3.377 to 3.385 ns from the pad in run 016)
    :header-rows: 1
 
    * - Where

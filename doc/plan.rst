@@ -539,7 +539,8 @@ registers on the falling edge of mon_clk). The arrivals of the registers of
 clk, and of those of pix_clk, spread by at most 0.5 ns. Two groups stand on a
 deliberate offset and are counted apart: the pixel capture cluster, whose
 delay centres the pixel window (see the pixel port budget above), and the SRAM
-clock pins, which run about 0.4 ns ahead of the registers for their read path.
+clock pins, each of which leads its own read registers by 0.2 to 1.2 ns for
+its read path (Timing budgets at the slow corner).
 ``scripts/check_clock_tree.tcl`` measures exactly these groups on the routed
 layout, with the board edge at the pad pin taken out.
 
@@ -576,8 +577,9 @@ judged against the power breakdown of release 1.0):
    Then an early leaf gets delay cells ahead of its registers, sized from its
    deficit and trimmed in later passes. A late leaf is pulled in: the cell
    where its branch leaves the ungated tree hangs on an earlier tree net. The
-   SRAM clock pins hang on the tree through buffers of their own, 0.4 ns ahead
-   of the target.
+   SRAM clock pins hang on the tree through buffers of their own, early by the
+   balance tolerance, and are then delayed to 0.6 ns ahead of the earliest of
+   their own read registers.
 
 The monitor interface is on a divided clock: the mon_clk divider's
 clock-to-output, the test clock mux and mon_clk's own tree add about 2.1 ns

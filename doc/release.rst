@@ -1,3 +1,84 @@
+Kauri-TRN release 1.2
+=====================
+
+Release 1.2 adds a 133 MHz grade of the same die: one layout that signs off at
+120 MHz under the specification's limits and at 133.3 MHz (7.5 ns) under the
+grade's (``signoff/kauri_trn_133.limits.toml``). The function, pads, package,
+outline and testbench are those of release 1.1 (plan, Speed grades; runs/015):
+
+- the core period is set once for each grade (``CLK_PERIOD`` of the functional
+  constraints), and every figure derived from it follows it; the pixel FIFO's
+  Gray pointers are bounded at 7.0 ns at both grades;
+- synthesis and layout run at 7.5 ns, which gave the correlator and harris
+  arithmetic the faster adders they needed;
+- each SRAM's clock leads its own read registers by 0.2 to 1.2 ns (0.282 to
+  0.646 ns measured), and each read register sits at its macro's data pin with
+  no cell between; the clock tree check measures both;
+- the normalizer's operand select is a 9-bit register (plan, RTL freeze), with
+  no added cycle;
+- three delay cells ahead of the pixel reset synchronizer, and a clock leaf
+  table read from this layout (179 leaves);
+- the hand-off views extract as the sign-off does, and their summaries miss
+  nothing at either grade.
+
+The release layout is built by ``make signoff`` from a clean checkout of commit
+1340277; later commits of the release change configurations, view scripts,
+records and documents, none of them an input of a layout stage, and the clean
+clone of run 016 rebuilt a final DEF byte for byte that of the working build.
+The run's record is commit 90164ff (``runs/signoff.csv``, both grades).
+
+What is signed off
+------------------
+
+The chip is not signed off. The whole sign-off of the release layout (run 016,
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone) ends:
+
+- 120 MHz grade (``signoff/kauri_trn.toml``, from commit a3ec39d): SIGNOFF OPEN,
+  28 checks passed, the mutant bar open as in release 1.1.
+- 133 MHz grade (``signoff/kauri_trn_133.toml``, from commit 1d80adf): SIGNOFF
+  OPEN, 25 checks passed; open are the locked bench's monitor test at 7.5 ns
+  and the gate simulations, coverage and mutant runs that stop on it.
+
+In short, at 120 and at 133 MHz:
+
+- Timing passes in both modes at three corners with extracted parasitics and
+  5% OCV: setup at slow +0.704 and +0.032 ns in func, +0.670 ns in shift; hold
+  +0.009 ns at fast at both. Clock slew 138.6 ps against 150 at typical; port
+  budgets, crossings, electrical limits and the SDC audit pass at both.
+- Equivalence, LVS (27 of 27) and the design rule decks with density pass;
+  gate simulation and coverage (99.75% of lines, 98.69% of branches) pass at
+  120 MHz.
+- Power at the workload is 104.25 mW at 120 MHz, under the goal of 105 mW
+  (26.1 mW in the clock network, 1.67 mW over release 1.1: balance and leaf
+  cells for the SRAM leads and the wider spread of the new tree), and
+  107.92 mW at 133 MHz (28.9 mW in the clock network; runs/016 breaks both down). Static drop 4.93 and 5.36 mV on VDD, 2.91 and 3.07 mV
+  on VSS, 2.36 mV on AVDD and 2.03 mV on AVSS.
+- The project's own checks pass: floorplan (53.0%), clock tree (clk registers
+  1.977 to 2.428 ns from the pad, spread 0.451 ns; result port registers at
+  3.385 ns and the monitor interface at 3.004 ns; every SRAM lead within its
+  bounds), monitor zone, monitor supply, pad list, supply feed points, scan
+  shift of all eight chains and the four-state reset check, each with its bad
+  case.
+- ``make views`` for both grades: every timing summary reports nothing missed,
+  and the IR report nothing over its limit (integration notes, Hand-off).
+
+What is not
+-----------
+
+- Mutants: 24 of 30 against 26 (16 of 20 in control logic passes), a 'tool:'
+  row, as in release 1.1; the normalizer's new register added no survivor.
+- The locked bench's monitor test fails at 7.5 ns (``tb/pending``): a conversion
+  ends every 840 ns, and the next one ends between the test's clearing write and
+  its look at irq. The release 1.1 RTL fails it the same way at 7.5 ns. Gate
+  simulation, coverage and the mutant check at the 133 MHz grade stop on it.
+- The release bars: ``signoff run ... --release`` in the clean clone at the
+  record commit 90164ff ends SIGNOFF FAIL at both grades on the items above
+  alone, with 26 checks passed at 133 MHz and 29 at 120 MHz, the record check (19 of 19
+  figures) among them at both.
+- The spread budget of 0.5 ns was kept without a derivation.
+
+Release 1.1 stays buildable from its commit 858678e; release 1.0 from aefe15c.
+
 Kauri-TRN release 1.1
 =====================
 
@@ -21,8 +102,8 @@ clock trees changed (plan, Clock trees; runs/014):
 The sign-off reads the kit's pad libraries as installed and the analog pad by
 a view of the project's own (integration notes, Supplies), as run 013 did for
 release 1.0's layout. The release layout is built by ``make signoff`` from a
-clean checkout of commit 858678e; every later commit up to the tag changes
-records, documents and a report script only. ``make views`` writes the hand-off folder from the
+clean checkout of commit 858678e; every later commit of the release, up to
+f4e4845, changes records, documents and a report script only. ``make views`` writes the hand-off folder from the
 same layout.
 
 What is signed off
@@ -71,10 +152,13 @@ What is not
 - The cell count is well over the specification's estimate of about 32,000
   (``runs/001-lanes.rst``).
 
-Release 1.0 stays buildable from its tag ``v1.0``: ``make gds`` in a clean
-clone at the tag gave a final DEF byte for byte that of run 013, whose
-sign-off gave release 1.0's figures (runs/014-clock-power.rst). The annotated tag ``v1.1`` marks the commit that
-records run 014.
+Release 1.1 is built from commit 858678e (its layout) and recorded by commit
+e16ea8b (``runs/signoff.csv`` of run 014); its documents end at f4e4845. Release
+1.0 stays buildable from commit aefe15c: ``make gds`` in a clean clone of that
+commit gave a final DEF byte for byte that of run 013, whose sign-off gave
+release 1.0's figures (runs/014-clock-power.rst). Tags were set on these commits
+in the working copy but do not travel with the repository, so the commits are
+named here by hash.
 
 Kauri-TRN release 1.0
 =====================
@@ -83,8 +167,9 @@ Release 1.0 hands the chip to chip integration and to the package and board
 teams: the GDS with seal ring and fill, the monitor views, the pad list in
 package order, and the timing and IR reports. The release layout is built by
 ``make signoff`` from a clean checkout of commit 405c130, and every later commit
-up to the tag changes records and documents only, so a clean checkout of the tag
-builds the same layout byte for byte (the final DEF of run 012 equals that of
+of the release, up to aefe15c, which records its release run (the whole run is
+recorded by 9e76082), changes records and documents only, so a clean checkout
+of aefe15c builds the same layout byte for byte (the final DEF of run 012 equals that of
 the checkout in which the ECO was tried). ``make views`` writes the hand-off
 folder from the same layout (integration notes, Hand-off).
 
@@ -148,6 +233,5 @@ report into ``build/kauri_trn/views/``; the hand-off run of the release layout
 is recorded in ``runs/012-release.rst``. None of the build is committed; every
 file rebuilds from the release commit.
 
-The annotated tag ``v1.0`` marks the commit that records run 012. It was first
-set on bd6f7da, before the clock leaf ECO, whose layout missed the clk spread;
-it was moved to the release layout's record.
+Release 1.0 is built from commit 405c130 and recorded by commits 9e76082 (run
+012) and aefe15c (its release run).
