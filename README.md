@@ -15,7 +15,7 @@ a black-box temperature and supply monitor and a 60-pad ring.
 
 **Status: not signed off.** The chip is placed, clock-treed, routed, filled and
 streamed to GDS with its seal ring and fill. Release 1.2 is the current layout,
-built from commit 1340277 and closed at 7.5 ns; both grades are signed off on
+built from commit 1340277 and closed at 7.5 ns; the sign-off judges both grades on
 it from a clean checkout (run 016). The 120 MHz grade
 (`signoff/kauri_trn.toml`) ends SIGNOFF OPEN: 28 checks pass, design rules,
 LVS, timing in both modes at three corners, equivalence, gate simulation,
