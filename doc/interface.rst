@@ -282,15 +282,17 @@ All registers are 32 bits. Reset values are those after ``rst_n``.
    * - 0x00
      - ``ID``
      - RO
-     - 0x4B54_LL01
+     - 0x4B54_LL02
      - [31:16] 0x4B54, [15:8] LANES (number of correlator lanes), [7:0]
-       version 0x01
+       version 0x02 (0x01 in parts without single conversions)
    * - 0x01
      - ``CONTROL``
      - RW
      - 0
      - [0] ``matcher_reset``, [1] ``pixel_reset``, [2] ``monitor_enable``,
-       [3] ``monitor_select`` (0 temperature, 1 supply)
+       [3] ``monitor_select`` (0 temperature, 1 supply), [5]
+       ``monitor_single`` (one conversion for each write that sets
+       ``monitor_enable``)
    * - 0x02
      - ``STATUS``
      - RO
@@ -418,6 +420,45 @@ with its reading already in ``MONITOR``, and ``irq`` (with ``monitor_done``
 enabled) rises on the next edge. While ``monitor_enable`` stays set, the
 conversions follow one another without a gap, so they end exactly 112 clock
 cycles apart.
+
+Single conversions
+~~~~~~~~~~~~~~~~~~
+
+With ``CONTROL.monitor_single`` set, a write that sets ``monitor_enable`` gives
+exactly one conversion and one ``IRQ_STATUS.monitor_done``. The edge 8n + 5 on
+which the conversion ends both sets ``monitor_done`` and clears
+``CONTROL.monitor_enable``, and the controller looks at ``monitor_enable`` for
+its next start only on edge 8n + 10, so no second conversion starts. A host
+that waits for ``irq``, reads ``MONITOR`` and clears ``monitor_done`` sees
+``irq`` low until it starts the next conversion. With ``monitor_single`` clear,
+conversions run continuously as above, with the same phase and rate.
+
+The special cases:
+
+- A host write to ``CONTROL`` on the edge of the clear wins, as the SPI write
+  does for every RW field: ``monitor_enable`` takes the written value. A write
+  of ``monitor_enable`` and ``monitor_single`` there gives one more conversion,
+  which ends 112 edges after the one before.
+- A write that sets ``monitor_enable`` while a single conversion runs, with the
+  bit still set, starts nothing of its own. The conversion in progress ends,
+  clears the bit and is the only one. A host starts the next conversion after
+  ``monitor_done``, or once it reads ``monitor_enable`` as 0.
+- The mode on the edge where a conversion ends decides. A write that sets
+  ``monitor_single`` and keeps ``monitor_enable`` during continuous conversions
+  makes the conversion in progress the last one. A write that clears
+  ``monitor_single`` and keeps ``monitor_enable`` during a single conversion
+  turns it into continuous conversions without a gap.
+- Clearing ``monitor_enable`` during a single conversion lets it complete, as
+  in continuous mode, and the clear at its end then changes nothing.
+- The chip's clear changes ``monitor_enable`` alone. The soft resets reach
+  neither ``CONTROL`` nor the monitor controller, so ``monitor_single`` keeps
+  its value under either of them. A write to ``CONTROL`` writes every field,
+  so a host that sets or clears ``matcher_reset`` or ``pixel_reset`` writes
+  ``monitor_single`` and ``monitor_enable`` with it as it wants them. ``rst_n``
+  clears ``monitor_single``.
+
+Parts with single conversions read version 0x02 in ``ID``. Earlier parts read
+0x01, and there ``CONTROL[5]`` reads 0 after a write of 1.
 
 SRAM activity
 -------------

@@ -460,6 +460,38 @@ def describe(words, masks):
     return lines
 
 
+# Monitor conversions, counted in clk edges from the first one after rst_n
+CONTROL_ENABLE = 1 << 2
+CONTROL_SINGLE = 1 << 5
+MONITOR_SAMPLE_PHASE = 2
+MONITOR_CONVERSION_EDGES = 107
+
+
+def monitor_conversions(writes, last_edge):
+    """End edges of the conversions for CONTROL writes given as {edge: value}.
+
+    A write takes effect on its edge. An idle controller samples monitor_enable
+    on edges 8n + 2, as it stood before the edge, and a conversion that starts
+    there ends 107 edges later (8n + 5). In single mode that end clears
+    monitor_enable, unless a host write lands on the same edge.
+    """
+    control = 0
+    busy_until = None
+    ends = []
+    for edge in range(1, last_edge + 1):
+        before = control
+        if busy_until == edge:
+            ends.append(edge)
+            busy_until = None
+            if before & CONTROL_SINGLE:
+                control &= ~CONTROL_ENABLE
+        if busy_until is None and edge % 8 == MONITOR_SAMPLE_PHASE and before & CONTROL_ENABLE:
+            busy_until = edge + MONITOR_CONVERSION_EDGES
+        if edge in writes:
+            control = writes[edge]
+    return ends, control
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("cases", nargs="*", help="case folders to recompute")
