@@ -10,7 +10,8 @@ THREADS     ?= 8
 LANES       := $(shell sed -n 's/.*parameter LANES *= *\([0-9]*\).*/\1/p' rtl/kauri_trn.v)
 PLATFORM    := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-RTL_FILES   := $(sort $(wildcard rtl/*.v))
+RTL_DIR     ?= rtl
+RTL_FILES   := $(sort $(wildcard $(RTL_DIR)/*.v))
 SDC_FILES   := constraints/func.sdc constraints/shift.sdc
 
 # Speed grades: one layout signs off at both. It is built and closed at the
@@ -39,6 +40,14 @@ $(STAMPS)/views.sha: FORCE
 
 FORCE:
 
+# Release 1.3 adds single monitor conversions as an ECO on the frozen release
+# 1.2 database. The RTL change and the bench's new run are patches in eco/,
+# applied to copies under the build folder; rtl/ and tb/ stay as they are.
+ECO_DIR      := $(BUILD)/eco
+ECO_SRC      := $(ECO_DIR)/src
+ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
+ECO_TESTS     = $(SIM_TESTS) monitor_single
+
 include tools/synth.mk
 include tools/pnr.mk
 include tools/sim.mk
@@ -47,14 +56,32 @@ include tools/handoff.mk
 clean:
 	rm -rf $(OUT) $(STAMPS)
 
+.PHONY: eco-src eco-bench
+
+$(STAMPS)/eco_src.sha: FORCE
+	@scripts/content_stamp.sh $@ $(ECO_PATCHES) $(sort $(wildcard rtl/*.v tb/*))
+
+$(ECO_SRC)/applied: $(STAMPS)/eco_src.sha
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	cp $< $@
+
+eco-src: $(ECO_SRC)/applied
+
+# The bench on the patched RTL: every run, or TEST=...
+eco-bench: eco-src
+	$(MAKE) bench RTL_DIR=$(ECO_SRC)/rtl TB_DIR=$(ECO_SRC)/tb SIM_DIR=$(ECO_DIR)/sim \
+	    TEST="$(if $(filter command line,$(origin TEST)),$(TEST),$(ECO_TESTS))"
+
 # Continuous integration: function checks and the counters' unit bench, the flow
 # through global placement, equivalence of the placed netlist, early sign-off,
 # the floorplan rules, the supply feed points and the pad list against the
 # layout, the four-state reset check and the scan shift through every chain
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_CONFIG_133 := signoff/$(DESIGN)_133.toml
-# The feed points stand in the part of the configuration that both grades share
-SIGNOFF_COMMON := signoff/$(DESIGN)_common.toml
+# The feed points stand in the part of the configuration that every one shares
+SIGNOFF_COMMON := signoff/$(DESIGN)_base.toml
 
 .PHONY: ci ci-function ci-early ci-pads
 
