@@ -262,3 +262,36 @@ layout_checks_selftest: $(OUT)/6_final.def
 	@if scripts/check_analog_supply.py $(OUT)/selftest/analog_drop $(ORFS_IHP)/lef/sg13g2_tech.lef $(OUT)/6_final.def \
 	    > $(LOGS)/check_analog_supply_selftest.log 2>&1; then echo "analog supply check passed a 30 mV drop"; exit 1; fi
 	@grep "^FAIL" $(LOGS)/check_analog_supply_selftest.log | head -n 3
+
+# Release 1.3 ECO: a stage of its own on the frozen final database. The frozen
+# stages' GDS, views and checks then run on its layout with OUT moved there, and
+# the stages ahead of the final one are never remade in that folder.
+FROZEN_OUT   := $(BUILD)/$(DESIGN)
+ECO_OUT      := $(BUILD)/$(DESIGN)_eco
+ECO_SIGNOFF  := $(BUILD)/signoff/$(DESIGN)_eco
+ECO_MAKE      = $(MAKE) OUT=$(ECO_OUT) -o $(ECO_OUT)/5_route.odb -o $(STAMPS)/flow_final.sha \
+                -o $(ECO_OUT)/3_place.def SIGNOFF_RUN=$(ECO_SIGNOFF)
+
+.PHONY: eco-layout eco-gds eco-views
+
+$(STAMPS)/eco_stage.sha: FORCE
+	@scripts/content_stamp.sh $@ eco/monitor_single.tcl flow/settings.tcl flow/corners.tcl flow/sram_read.tcl
+
+eco-layout: $(ECO_OUT)/6_final.def
+
+# A new ECO layout takes its GDS and views with it
+$(ECO_OUT)/6_final.odb $(ECO_OUT)/6_final.def $(ECO_OUT)/6_final.v &: $(FROZEN_OUT)/6_final.odb $(STAMPS)/eco_stage.sha
+	@mkdir -p $(ECO_OUT)/logs $(ECO_OUT)/reports
+	rm -rf $(ECO_OUT)/6_final.gds $(ECO_OUT)/views
+	$(PNR_ENV) FROZEN_DB=$(FROZEN_OUT)/6_final.odb ECO_DIR=$(ECO_OUT) $(PNR) -exit eco/monitor_single.tcl \
+	    > $(ECO_OUT)/logs/6_eco.log 2>&1 || \
+	    { tail -n 30 $(ECO_OUT)/logs/6_eco.log; rm -f $(ECO_OUT)/6_final.odb $(ECO_OUT)/6_final.def $(ECO_OUT)/6_final.v; exit 1; }
+	cp $(FROZEN_OUT)/scan_chains.txt $(FROZEN_OUT)/pad_order.txt $(ECO_OUT)/
+	@grep -hE "^eco: " $(ECO_OUT)/logs/6_eco.log | cut -c 1-160
+	@grep -hA4 "^extracted:" $(ECO_OUT)/logs/6_eco.log
+
+eco-gds: $(ECO_OUT)/6_final.def
+	$(ECO_MAKE) gds
+
+eco-views: $(ECO_OUT)/6_final.def
+	$(ECO_MAKE) views

@@ -1,7 +1,8 @@
 # Testbench runs in Verilator and in Poppy's four-state simulation, unit benches in
 # Verilator, the scan shift through a gate netlist and the four-state reset check in Poppy
 
-SIM_DIR      := $(BUILD)/sim
+SIM_DIR      ?= $(BUILD)/sim
+TB_DIR       ?= tb
 SIM_BINARY   := $(SIM_DIR)/obj/Vkauri_tb
 SIM_TESTS    := workload resets collisions spi monitor limits
 SIM_PERIOD   ?= 8.333
@@ -17,12 +18,12 @@ SIM_FLAGS    := --binary --timing -j $(SIM_JOBS) --top-module kauri_tb \
 
 .PHONY: bench bench-build bench-poppy scan_sim scan_sim_selftest xcheck xcheck_selftest
 
-$(SIM_DIR)/files.f: tb/kauri_tb.f $(RTL_FILES)
+$(SIM_DIR)/files.f: $(TB_DIR)/kauri_tb.f $(RTL_FILES)
 	@mkdir -p $(SIM_DIR)
-	@cat tb/kauri_tb.f > $@
+	@sed 's|^tb/|$(TB_DIR)/|' $(TB_DIR)/kauri_tb.f > $@
 	@for f in $(RTL_FILES); do echo $$f; done >> $@
 
-$(SIM_BINARY): $(SIM_DIR)/files.f tb/kauri_tb.sv tb/sram_probes.sv views/analog_monitor.v
+$(SIM_BINARY): $(SIM_DIR)/files.f $(TB_DIR)/kauri_tb.sv $(TB_DIR)/sram_probes.sv views/analog_monitor.v
 	@rm -rf $(SIM_DIR)/obj
 	@echo "Building the testbench"
 	@verilator $(SIM_FLAGS) -Mdir $(SIM_DIR)/obj -f $(SIM_DIR)/files.f > $(SIM_DIR)/build.log 2>&1 \
@@ -214,7 +215,7 @@ XCHECK_DESIGN  := $(if $(filter file,$(origin NETLIST)),$(RTL_FILES),$(NETLIST))
 # design files and folder, passing on exit 0 with XCHECK PASS as the last line
 define xcheck_run
 mkdir -p $(2); \
-printf '%s\n' +define+FUNCTIONAL $(MODEL_FILES) $(1) tb/reset_xcheck_tb.sv > $(2)/files.f; \
+printf '%s\n' +define+FUNCTIONAL $(MODEL_FILES) $(1) $(TB_DIR)/reset_xcheck_tb.sv > $(2)/files.f; \
 timeout $(XCHECK_TIMEOUT) poppy sim -f $(2)/files.f --top reset_xcheck_tb --seed $(SIM_SEED) \
     --threads $(GATE_THREADS) > $(2)/xcheck.log 2>&1; \
 status=$$?; \
