@@ -1,6 +1,5 @@
-# Kauri-TRN chip sign-off, the implementation's part that both speed grades share:
-# corners, macros, listed cases, crossings and supply feed points. Each grade's
-# configuration includes it beside its own limits.
+# Kauri-TRN chip sign-off, the implementation's part that every configuration
+# shares: corners, macros, listed cases, crossings and supply feed points
 
 # Pad cells at each corner: the kit's libraries at the core's 1.2 V
 [[corner]]
@@ -59,10 +58,6 @@ reason = "scan flops and their chains are added after synthesis; functional mode
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches of the scan chains, one at each link between two clock trees whose flops take the same edge; each feeds only the next scan input, and its reset is tied high"
-
-# The kit's extra rules run on one core and take over an hour on a die this size; a release leaves them out too
-[decks]
-extra_rules = false
 
 # Supplies enter at their pads: each core pad feeds its ring next to it, and each
 # analog pad the landing of its own strap stack. The points follow the floorplan in
