@@ -292,7 +292,7 @@ All registers are 32 bits. Reset values are those after ``rst_n``.
      - [0] ``matcher_reset``, [1] ``pixel_reset``, [2] ``monitor_enable``,
        [3] ``monitor_select`` (0 temperature, 1 supply), [5]
        ``monitor_single`` (one conversion for each write that sets
-       ``monitor_enable``)
+       ``monitor_enable``); [4] reads 0
    * - 0x02
      - ``STATUS``
      - RO
@@ -419,7 +419,10 @@ conversion ends on an edge 8n + 5, where it sets ``IRQ_STATUS.monitor_done``
 with its reading already in ``MONITOR``, and ``irq`` (with ``monitor_done``
 enabled) rises on the next edge. While ``monitor_enable`` stays set, the
 conversions follow one another without a gap, so they end exactly 112 clock
-cycles apart.
+cycles apart. An idle controller looks at ``monitor_enable`` on every edge 8n +
+2, as it stood before that edge, and a conversion that starts there ends 107
+edges later: a write that lands on edge 8n + 1 ends its conversion on edge
+8n + 109.
 
 Single conversions
 ~~~~~~~~~~~~~~~~~~
