@@ -91,7 +91,9 @@ SIGNOFF_COMMON := signoff/$(DESIGN)_base.toml
 power_sources: $(OUT)/2_floorplan.def
 	scripts/power_sources.py --write $< $(SIGNOFF_COMMON)
 
-check_power_sources: $(OUT)/3_place.def
+POWER_SOURCES_DEF ?= $(OUT)/3_place.def
+
+check_power_sources: $(POWER_SOURCES_DEF)
 	scripts/power_sources.py --check $< $(SIGNOFF_COMMON)
 
 ci: ci-function unit_bench unit_bench_selftest bench_selftest place equiv ci-early check_floorplan check_floorplan_selftest \
@@ -111,15 +113,32 @@ ci-early: $(OUT)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/3_place.def --out $(BUILD)/signoff/ci-early
 	signoff run $(SIGNOFF_CONFIG_133) --early $(OUT)/3_place.def --out $(BUILD)/signoff/ci-early-133
 
-# Whole sign-off from a clean checkout: the command at each grade, one after the
-# other, then the project's own checks on the final layout; every step runs, and
-# the target fails if any did
-.PHONY: signoff
+# The line buffer SRAMs' clock-pin power that each ECO configuration adds, from
+# a sign-off run's activity (SRAM_POWER_RUN); the 120 MHz figure must not pass
+# against the 133 MHz run
+SRAM_POWER_RUN ?= $(BUILD)/signoff/$(DESIGN)_eco
+SRAM_POWER_RUN_133 ?= $(BUILD)/signoff/$(DESIGN)_133_eco
+
+.PHONY: sram_power_check sram_power_check_selftest
+
+sram_power_check:
+	scripts/sram_clock_power.py $(SRAM_POWER_RUN) --check signoff/$(DESIGN)_eco.toml
+	scripts/sram_clock_power.py $(SRAM_POWER_RUN_133) --check signoff/$(DESIGN)_133_eco.toml
+
+sram_power_check_selftest:
+	@if scripts/sram_clock_power.py $(SRAM_POWER_RUN_133) --check signoff/$(DESIGN)_eco.toml > /dev/null; then \
+	    echo "SRAM power check passed the 120 MHz figure against the 133 MHz run"; exit 1; fi
+	@scripts/sram_clock_power.py $(SRAM_POWER_RUN_133) --check signoff/$(DESIGN)_eco.toml | grep "^FAIL"
+
+# Whole sign-off from a clean checkout: the frozen database, the ECO on it, the
+# command at each grade on the ECO layout, one after the other, then the
+# project's own checks on that layout; every step runs, and the target fails
+# if any did. signoff-frozen judges release 1.2's own layout.
+.PHONY: signoff signoff-frozen
 
 signoff:
 	@status=0; \
 	$(MAKE) signoff-run || status=1; \
-	$(MAKE) layout_checks layout_checks_selftest || status=1; \
-	$(MAKE) scan_sim NETLIST=$(OUT)/6_final.v SCAN_CHAINS=$(OUT)/scan_chains.txt || status=1; \
-	$(MAKE) xcheck NETLIST=$(OUT)/6_final.v || status=1; \
+	$(MAKE) eco-layout-checks || status=1; \
+	$(MAKE) sram_power_check sram_power_check_selftest || status=1; \
 	exit $$status

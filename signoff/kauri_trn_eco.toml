@@ -22,6 +22,16 @@ sdc = ["constraints/shift.sdc"]
 [decks]
 extra_rules = true
 
+# The power analysis weighs each Liberty condition on an SRAM's clock pin by the
+# product of its pins' duties. The line buffer wrapper ties MEN to WEN on the
+# write port and MEN to REN on the read port, so an access of duty d counts as
+# d * d and the macros' access power reads 36% low. Each instance gets the
+# difference back, as scripts/sram_clock_power.py computes it from a sign-off
+# run's activity (release 1.2's 120 MHz run, whose SRAM accesses the ECO leaves
+# as they are).
+[power]
+macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 1.5528
+
 [frozen]
 start = "build/kauri_trn/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -46,3 +56,8 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 19
+
+# Power at the 120 MHz workload, the chip's budget since release 1.1
+[[goal]]
+figure = "power_mw"
+max = 105
