@@ -38,11 +38,18 @@ set clock_leaf     [net_of {u_core.u_regfile.control\[2\]$_DFFE_PP0P_/CLK}]
 set reset_net      [net_of {u_core.u_regfile.control\[2\]$_DFFE_PP0P_/RESET_B}]
 set enable         [net_of {u_core.u_regfile.control\[2\]$_DFFE_PP0P_/Q}]
 set monitor_done   [net_of {u_core.u_monitor_ctl.monitor_done$_DFF_PP0_/Q}]
-set write_data     [net_of {u_core.u_spi_slave.request_hold_data\[5\]$_DFFE_PP0P_/Q}]
+set write_data     [net_of hold4627/X]
 set control_write  [net_of _48707_/Y]
 set control_select [net_of _48705_/Y]
 set id_select      [net_of _72345_/Y]
 set id_select_n    [net_of _72344_/Y]
+
+# Write data bit 5 behind the hold delay that the register file's other
+# loads of it take: straight from its flop, the new register missed hold in
+# shift by 0.063 ns at fast
+if {[net_of hold4627/A] ne [net_of {u_core.u_spi_slave.request_hold_data\[5\]$_DFFE_PP0P_/Q}]} {
+    error "eco: hold4627 does not delay write data bit 5"
+}
 
 set hold_pin [iterm _48712_/A2]
 if {[$hold_pin getNet] ne $enable} {
