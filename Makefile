@@ -74,10 +74,11 @@ eco-bench: eco-src
 	$(MAKE) bench RTL_DIR=$(ECO_SRC)/rtl TB_DIR=$(ECO_SRC)/tb SIM_DIR=$(ECO_DIR)/sim \
 	    TEST="$(if $(filter command line,$(origin TEST)),$(TEST),$(ECO_TESTS))"
 
-# Continuous integration: function checks and the counters' unit bench, the flow
-# through global placement, equivalence of the placed netlist, early sign-off,
-# the floorplan rules, the supply feed points and the pad list against the
-# layout, the four-state reset check and the scan shift through every chain
+# Continuous integration: function checks, design and bench of the patched
+# copies at both grades, the counters' unit bench, the flow through global
+# placement, equivalence of the placed netlist, early sign-off, the floorplan
+# rules, the supply feed points and the pad list against the layout, the
+# four-state reset check and the scan shift through every chain
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_CONFIG_133 := signoff/$(DESIGN)_133.toml
 # The feed points stand in the part of the configuration that every one shares
@@ -96,7 +97,7 @@ POWER_SOURCES_DEF ?= $(OUT)/3_place.def
 check_power_sources: $(POWER_SOURCES_DEF)
 	scripts/power_sources.py --check $< $(SIGNOFF_COMMON)
 
-ci: ci-function unit_bench unit_bench_selftest bench_selftest place equiv ci-early check_floorplan check_floorplan_selftest \
+ci: ci-function ci-eco unit_bench unit_bench_selftest bench_selftest place equiv ci-early check_floorplan check_floorplan_selftest \
     check_power_sources ci-pads xcheck scan_sim scan_sim_selftest
 	@echo "ci: every step passed"
 
@@ -104,6 +105,12 @@ ci: ci-function unit_bench unit_bench_selftest bench_selftest place equiv ci-ear
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-function
 	signoff run $(SIGNOFF_CONFIG_133) --only design,bench --out $(BUILD)/signoff/ci-function-133
+
+# Release 1.3: the patches applied, and design and bench on the patched copies at both grades
+.PHONY: ci-eco
+ci-eco: eco-src
+	signoff run signoff/$(DESIGN)_eco.toml --only design,bench --out $(BUILD)/signoff/ci-eco
+	signoff run signoff/$(DESIGN)_133_eco.toml --only design,bench --out $(BUILD)/signoff/ci-eco-133
 
 # The pad list against the placed layout, whose pads are the final ones
 ci-pads: $(OUT)/3_place.def

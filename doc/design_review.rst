@@ -341,3 +341,98 @@ runs/015 and runs/016 on the release 1.2 layout.
        -0.043 ns with the old extraction, setup at slow -0.105 ns with the
        technology's cuts in the router, +0.010 and +0.031 ns now (sign-off
        +0.010 and +0.032 ns); ``make views``, runs/016
+
+Release 1.3 review: single conversions as an ECO
+------------------------------------------------
+
+Single monitor conversions change the register file after RTL freeze, so the
+plan of the change was reviewed the same way. Findings 20 to 24 are the
+review's; the rows after them were found while the ECO was built. The runs are
+runs/017 to runs/019.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - #
+     - Case
+     - Severity
+     - What was done
+     - Test or run
+   * - 20
+     - The mode at CONTROL[4] fails the SPI test: its first pattern
+       (0xA5C3_0F96) sets bits 1, 2, 4 and 7 and reads [3:0] back 26 us later,
+       after one conversion has cleared ``monitor_enable`` (0x2 against 0x6).
+     - serious
+     - The mode is at CONTROL[5], which the first pattern leaves 0 and the
+       second sets only with ``monitor_enable`` clear; CONTROL[4] reads 0.
+     - The unchanged ``spi`` run on the patched RTL and on both netlists at
+       both grades (bench and gatesim, runs/019)
+   * - 21
+     - A clear taken from the monitor controller's start state needs a net of
+       about 1.8 mm from the monitor to the register file, beside the
+       normalizer paths that have 32 ps at 7.5 ns.
+     - serious
+     - The clear takes the clk-side ``monitor_done``, which already reaches
+       the register file; it comes on edge 8n + 5 and the controller samples
+       the enable on 8n + 10. The new cells sit within 300 um of the register
+       file's pins.
+     - ``monitor_single`` run (one conversion for each enabling write) at
+       both grades; setup at 7.5 ns +0.032 ns as in release 1.2 (runs/019)
+   * - 22
+     - A rebuilt base can use up the 0.75 mW between 104.25 mW and the 105 mW
+       budget before any spare cell is counted.
+     - serious
+     - No new base: the ECO works on the release 1.2 database and adds seven
+       cells. Building it found that the power figure itself was low (row 27).
+     - Power at the 120 MHz workload on the ECO layout (runs/019)
+   * - 23
+     - The plan edited the frozen RTL and built a new base with spare cells,
+       which release 1.2 lacks, so a "metal-only" change saved no mask.
+     - serious
+     - A functional ECO on the release 1.2 database. rtl/, tb/, the test
+       cases, the constraints, flow/ and the two release 1.2 configurations are
+       unchanged and rebuild that database byte for byte; the change and the
+       new run are patches in ``eco/``, with a configuration for each grade.
+     - Frozen rebuild (runs/017); the sign-off's frozen, equiv and rtl checks
+       of both ECO configurations (runs/019)
+   * - 24
+     - The 133 MHz grade stays open on the monitor test, since continuous
+       conversions keep their race.
+     - minor
+     - The rows stay listed for the ECO configuration of that grade.
+     - Sign-off bench at 7.5 ns (runs/019)
+   * - 25
+     - The router moved the wires of four neighbouring nets when the frozen
+       nets that gain a pin were routed whole again (23 nets changed against
+       the plan's 19).
+     - should fix
+     - Frozen nets that only gain a pin keep their wire and get a branch, and
+       each new cell takes room with no Metal1 or Metal2 wire over it.
+     - The frozen check: 19 nets routed again, no cell moved (runs/018)
+   * - 26
+     - Straight from its flop, the new register's write data misses hold in
+       shift by 0.063 ns at fast.
+     - must fix
+     - The select takes bit 5 behind the hold delay that the register file's
+       other loads of it already take; no cell is added.
+     - ``--only slack`` at 7.5 ns: hold +0.009 ns as in release 1.2 (runs/018)
+   * - 27
+     - The sign-off's power analysis weighs a clock pin's condition by the
+       product of its pins' duties. The line buffer ties MEN to WEN and MEN to
+       REN, so its accesses count d * d and read 36% low; this is why the
+       SRAMs read 0.9 mW less at 133 MHz than at 120 MHz.
+     - serious
+     - Each ECO configuration adds the difference per line buffer macro
+       (``power.macro_mw``), as ``scripts/sram_clock_power.py`` computes it
+       from the run's activity. The 105 mW budget becomes a goal of the
+       120 MHz configuration.
+     - ``make sram_power_check`` and its bad case; power at the workload
+       (runs/019)
+   * - 28
+     - The README counted 13 lockup latches; the scan shift
+       check of the release 1.2 layout reads 14 (2, 1, 0, 1, 3, 4, 1 and 2 on
+       chains 0 to 7).
+     - minor
+     - The figure is taken from the check's output, for the ECO layout too.
+     - ``scan_sim`` on the ECO netlist (runs/019)

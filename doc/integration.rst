@@ -492,12 +492,37 @@ A start-up runs as follows:
 #. Release ``rst_n``. The release need not be timed to clk, since the
    synchronizers take it at any time.
 #. After three clk cycles with ``spi_cs_n`` high, read ``ID`` over SPI
-   (0x4B54_0C01 with 12 lanes), write the thresholds, the pose and
-   ``POSE_COMMIT``, and set ``IRQ_ENABLE``.
+   (0x4B54_0C02 with 12 lanes from release 1.3, 0x4B54_0C01 before), write the
+   thresholds, the pose and ``POSE_COMMIT``, and set ``IRQ_ENABLE``.
 #. Send a map frame, then camera frames.
 
 The monitor clock starts with the reset, so conversions keep a fixed phase to
-the release of ``rst_n``, as the interface's Monitor section gives. Every
+the release of ``rst_n``, as the interface's Monitor section gives.
+
+Monitor readings
+~~~~~~~~~~~~~~~~
+
+A host that takes the monitor by interrupt uses single conversions (release
+1.3, ID version 0x02). Continuous conversions end every 933 ns at 120 MHz and
+840 ns at 133 MHz, quicker than one SPI transaction of 2.0 to 2.4 us, so their
+``monitor_done`` is set again before a host can act on it. One reading goes as
+follows:
+
+#. Once after reset, set ``IRQ_ENABLE.monitor_done`` (0x4).
+#. Write ``CONTROL`` with ``monitor_single``, ``monitor_enable`` and the
+   select: 0x24 for temperature, 0x2C for supply. Keep the soft reset bits as
+   they should stay, since the write sets every field.
+#. Wait for ``irq``. The conversion ends 108 to 115 core cycles after the
+   write reaches the chip, and clears ``monitor_enable`` itself.
+#. Read ``MONITOR``: the code, its select, ``valid`` and the count, which has
+   gone up by one.
+#. Write 0x4 to ``IRQ_STATUS``. ``irq`` falls on the next core cycles and stays
+   low until the next reading is started.
+
+A write of step 2 while a single conversion is still running starts nothing of
+its own, so a host starts the next reading after step 5. Clearing
+``monitor_single`` with ``monitor_enable`` set gives continuous conversions
+again, with the phase and spacing of release 1.2. Every
 output is known from 1 ns after ``rst_n`` falls (see the four-state reset check
 below).
 

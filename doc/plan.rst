@@ -750,3 +750,100 @@ adds 9 register bits and no cycle; the sequence, the latency and the throughput
 are unchanged. A pipeline register in the multiplier was not taken: it would add
 a cycle to each of the normalizer's steps, by estimate up to 324 core cycles a landmark (81 records of up to four products)
 against the 206 that the throughput goal leaves.
+
+Release 1.3: single monitor conversions
+---------------------------------------
+
+While ``monitor_enable`` is set, a conversion ends every 112 core cycles (933 ns
+at 120 MHz, 840 ns at 133 MHz), and one SPI transaction takes 2.0 to 2.4 us, so a
+host that clears ``monitor_done`` finds it set again before it can look, and the
+``monitor_done`` interrupt cannot be serviced. Release 1.3 adds
+``CONTROL.monitor_single`` (bit 5) for one conversion at a time, as the interface
+specification describes, and raises the ID version to 0x02. Bit 4 would fail the
+SPI test's first pattern, which sets it together with ``monitor_enable`` and reads
+the enable back.
+
+The change is an ECO on release 1.2's routed database, which stays frozen: rtl/,
+tb/, the test cases, the constraints, flow/ and release 1.2's two configurations
+are unchanged, and make rebuilds that database from them byte for byte. The RTL
+change and the bench's seventh run are patches in ``eco/``, applied to copies.
+``eco/monitor_single.tcl`` is the ECO stage, run on ``6_final.odb`` of the frozen
+build.
+
+The logic. ``monitor_single`` is a plain flop on ``monitor_enable``'s clock leaf
+and reset net, loaded by a write to CONTROL through a mux. The clear takes the
+conversion's clk-side ``monitor_done``, which already reaches the register file,
+and not the monitor controller's start state, whose flops sit 1.8 mm away at the
+monitor: a NAND of ``monitor_done`` and ``monitor_single`` and an AND with
+``monitor_enable`` replace the enable in the hold term of its next state, so a
+write to CONTROL still wins. Three gates change the read data: an AO21 adds
+``monitor_single`` at CONTROL[5], and an AND and an OR turn the ID version from
+0x01 to 0x02. Each uses a decode that the frozen read mux already has
+(``_48705_`` for CONTROL, ``_72345_`` and ``_72344_`` for ID, ``_48707_`` for a
+write to CONTROL), found by evaluating the frozen netlist over all 128
+addresses.
+
+The paths. Twelve frozen nets change their pins and seven are new, 19 in all.
+Their slacks on the frozen layout at 7.5 ns, slow corner, with release 1.2's
+extracted wires (``eco/frozen_paths.tcl`` on run 016's SPEF), leave room for the
+added gate and wire:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 14 12 12
+
+   * - Pin
+     - Place (um)
+     - Setup (ns)
+     - Hold (ns)
+   * - ``control[2]`` D, where the clear joins
+     - 2607, 1081
+     - 4.010
+     - 1.328
+   * - ``monitor_done`` Q
+     - 2598, 1270
+     - 6.151
+     - 0.481
+   * - ``_48712_`` A2, the hold term
+     - 2304, 1092
+     - 5.530
+     - 1.328
+   * - ``request_hold_data[5]`` Q
+     - 2341, 1274
+     - 5.255
+     - 0.518
+   * - ``read_data_hold[0]`` D
+     - 2326, 1213
+     - 2.881
+     - 0.738
+   * - ``read_data_hold[1]`` D
+     - 2347, 1206
+     - 2.396
+     - 0.823
+   * - ``read_data_hold[5]`` D
+     - 2362, 1217
+     - 2.837
+     - 0.777
+
+The normalizer's 32 ps paths lie in the east column, far from these. The
+clear comes on edge 8n + 5 and the controller samples the enable on edge 8n +
+10, the same single-cycle path from ``control[2]`` to the monitor clock's
+falling edge that release 1.2 times. No timing exception is added.
+
+The placement. Each new cell takes a run of abutting fill and decap cells in the
+rows beside the pin that it serves, with no Metal1 or Metal2 signal wire over it,
+so that the router reaches its pins without moving a neighbour's wire. Fill cells
+go back into what is left of each run, and no frozen cell moves. The frozen nets
+that lose a pin (``control[2]`` and the three read data nets) are routed anew;
+those that only gain one keep their wire and get a branch. The clock tree gains
+the new flop as the third sink of ``clknet_leaf_189``, which drives
+``control[2]`` and ``control[3]``.
+
+The register stays out of the scan chains. Stitching it in would cut a frozen
+chain link, change that chain's length and the chain list that the tester
+shifts, and reroute two more nets. Its output reaches two scanned registers
+(``control[2]`` through the clear and ``read_data_hold[5]`` through the read
+data), so faults behind it can be observed, but a tester cannot set it: in
+shift and capture it holds what its own mux loads, which leaves the clear and
+CONTROL[5]'s read path with lower scan coverage. The scan shift check runs on
+the ECO's netlist with the frozen chain list.
