@@ -12,6 +12,15 @@ PNR_ENV = DESIGN=$(DESIGN) RESULTS_DIR=$(OUT) SDC_FILE=constraints/func.sdc VIEW
 
 .PHONY: check_floorplan check_floorplan_selftest layout_picture final
 
+# Release 1.3 ECO: a stage of its own on the frozen final database. The frozen
+# stages' GDS, views and checks then run on its layout with OUT moved there, and
+# the stages ahead of the final one are never remade in that folder.
+FROZEN_OUT   := $(BUILD)/$(DESIGN)
+ECO_OUT      := $(BUILD)/$(DESIGN)_eco
+ECO_SIGNOFF  := $(BUILD)/signoff/$(DESIGN)_eco
+ECO_MAKE      = $(MAKE) OUT=$(ECO_OUT) -o $(ECO_OUT)/5_route.odb -o $(STAMPS)/flow_final.sha \
+                SIGNOFF_RUN=$(ECO_SIGNOFF) POWER_SOURCES_DEF=$(ECO_OUT)/6_final.def
+
 # Each stage is redone when its own scripts or the settings change
 STAGE_SCRIPTS_floorplan := setup sram_read floorplan pads macros scan_swap pdn analog_straps
 STAGE_SCRIPTS_place     := setup sram_read place scan_stitch
@@ -203,11 +212,18 @@ $(VIEW_OUT)/$(DESIGN)_timing_%.rpt: $(OUT)/6_final.odb $(VIEW_SPEFS) $(VIEW_SDCS
 # Sign-off of the layout from a clean build; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-# Both grades judge the one layout, each with its own configuration and record
-signoff-run: $(OUT)/6_final.gds $(OUT)/6_final.def
+# Release 1.2: both grades judge the frozen layout, each with its own configuration and record
+signoff-frozen: $(OUT)/6_final.gds $(OUT)/6_final.def
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/$(DESIGN)_133.toml --out $(BUILD)/signoff/$(DESIGN)_133 $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
+
+# Release 1.3: both grades judge the ECO layout
+signoff-run: $(FROZEN_OUT)/6_final.def eco-gds eco-synth eco-src
+	@status=0; \
+	signoff run signoff/$(DESIGN)_eco.toml --out $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(DESIGN)_133_eco.toml --out $(BUILD)/signoff/$(DESIGN)_133_eco $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # Own checks on the final layout, each with a case that it must reject
@@ -263,16 +279,7 @@ layout_checks_selftest: $(OUT)/6_final.def
 	    > $(LOGS)/check_analog_supply_selftest.log 2>&1; then echo "analog supply check passed a 30 mV drop"; exit 1; fi
 	@grep "^FAIL" $(LOGS)/check_analog_supply_selftest.log | head -n 3
 
-# Release 1.3 ECO: a stage of its own on the frozen final database. The frozen
-# stages' GDS, views and checks then run on its layout with OUT moved there, and
-# the stages ahead of the final one are never remade in that folder.
-FROZEN_OUT   := $(BUILD)/$(DESIGN)
-ECO_OUT      := $(BUILD)/$(DESIGN)_eco
-ECO_SIGNOFF  := $(BUILD)/signoff/$(DESIGN)_eco
-ECO_MAKE      = $(MAKE) OUT=$(ECO_OUT) -o $(ECO_OUT)/5_route.odb -o $(STAMPS)/flow_final.sha \
-                -o $(ECO_OUT)/3_place.def SIGNOFF_RUN=$(ECO_SIGNOFF)
-
-.PHONY: eco-layout eco-gds eco-views
+.PHONY: eco-layout eco-gds eco-views eco-layout-checks
 
 $(STAMPS)/eco_stage.sha: FORCE
 	@scripts/content_stamp.sh $@ eco/monitor_single.tcl flow/settings.tcl flow/corners.tcl flow/sram_read.tcl
@@ -295,3 +302,12 @@ eco-gds: $(ECO_OUT)/6_final.def
 
 eco-views: $(ECO_OUT)/6_final.def
 	$(ECO_MAKE) views
+
+# The own checks on the ECO layout, with their bad cases; the register of the
+# ECO is outside the chains, whose list is the frozen one
+eco-layout-checks: $(ECO_OUT)/6_final.def
+	@status=0; \
+	$(ECO_MAKE) layout_checks layout_checks_selftest || status=1; \
+	$(MAKE) scan_sim NETLIST=$(ECO_OUT)/6_final.v SCAN_CHAINS=$(ECO_OUT)/scan_chains.txt SCAN_SIM_DIR=$(ECO_DIR)/scan_shift || status=1; \
+	$(MAKE) xcheck NETLIST=$(ECO_OUT)/6_final.v TB_DIR=$(ECO_SRC)/tb XCHECK_DIR=$(ECO_DIR)/xcheck || status=1; \
+	exit $$status
