@@ -18,7 +18,7 @@ PNR_ENV = DESIGN=$(DESIGN) RESULTS_DIR=$(OUT) SDC_FILE=constraints/func.sdc VIEW
 FROZEN_OUT   := $(BUILD)/$(DESIGN)
 ECO_OUT      := $(BUILD)/$(DESIGN)_eco
 ECO_SIGNOFF  := $(BUILD)/signoff/$(DESIGN)_eco
-ECO_MAKE      = $(MAKE) OUT=$(ECO_OUT) -o $(ECO_OUT)/5_route.odb -o $(STAMPS)/flow_final.sha \
+ECO_MAKE      = $(MAKE) OUT=$(ECO_OUT) -o $(ECO_OUT)/5_route.odb -o $(ECO_OUT)/scan_chains.txt -o $(STAMPS)/flow_final.sha \
                 SIGNOFF_RUN=$(ECO_SIGNOFF) POWER_SOURCES_DEF=$(ECO_OUT)/6_final.def
 
 # Each stage is redone when its own scripts or the settings change
