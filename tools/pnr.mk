@@ -290,10 +290,11 @@ eco-layout: $(ECO_OUT)/6_final.def
 $(ECO_OUT)/6_final.odb $(ECO_OUT)/6_final.def $(ECO_OUT)/6_final.v &: $(FROZEN_OUT)/6_final.odb $(STAMPS)/eco_stage.sha
 	@mkdir -p $(ECO_OUT)/logs $(ECO_OUT)/reports
 	rm -rf $(ECO_OUT)/6_final.gds $(ECO_OUT)/views
-	$(PNR_ENV) FROZEN_DB=$(FROZEN_OUT)/6_final.odb ECO_DIR=$(ECO_OUT) $(PNR) -exit eco/monitor_single.tcl \
+	$(PNR_ENV) FROZEN_DB=$(FROZEN_OUT)/6_final.odb FROZEN_CHAINS=$(FROZEN_OUT)/scan_chains.txt ECO_DIR=$(ECO_OUT) \
+	    $(PNR) -exit eco/monitor_single.tcl \
 	    > $(ECO_OUT)/logs/6_eco.log 2>&1 || \
 	    { tail -n 30 $(ECO_OUT)/logs/6_eco.log; rm -f $(ECO_OUT)/6_final.odb $(ECO_OUT)/6_final.def $(ECO_OUT)/6_final.v; exit 1; }
-	cp $(FROZEN_OUT)/scan_chains.txt $(FROZEN_OUT)/pad_order.txt $(ECO_OUT)/
+	cp $(FROZEN_OUT)/pad_order.txt $(ECO_OUT)/
 	@grep -hE "^eco: " $(ECO_OUT)/logs/6_eco.log | cut -c 1-160
 	@grep -hA4 "^extracted:" $(ECO_OUT)/logs/6_eco.log
 
