@@ -770,8 +770,11 @@ change and the bench's seventh run are patches in ``eco/``, applied to copies.
 ``eco/monitor_single.tcl`` is the ECO stage, run on ``6_final.odb`` of the frozen
 build.
 
-The logic. ``monitor_single`` is a plain flop on ``monitor_enable``'s clock leaf
-and reset net, loaded by a write to CONTROL through a mux. The clear takes the
+The logic. ``monitor_single`` is a scan flop on ``monitor_enable``'s clock leaf
+and reset net, loaded by a write to CONTROL through a mux. The mux takes write
+data bit 5 behind the hold delay (``hold4627``) that the register file's other
+loads of it already take: straight from ``request_hold_data[5]`` the new
+register missed hold in shift by 0.063 ns at fast. The clear takes the
 conversion's clk-side ``monitor_done``, which already reaches the register file,
 and not the monitor controller's start state, whose flops sit 1.8 mm away at the
 monitor: a NAND of ``monitor_done`` and ``monitor_single`` and an AND with
@@ -783,7 +786,8 @@ write to CONTROL still wins. Three gates change the read data: an AO21 adds
 write to CONTROL), found by evaluating the frozen netlist over all 128
 addresses.
 
-The paths. Twelve frozen nets change their pins and seven are new, 19 in all.
+The paths. Thirteen frozen nets change their pins and seven are new, 20 in all
+(with the scan link below).
 Their slacks on the frozen layout at 7.5 ns, slow corner, with release 1.2's
 extracted wires (``eco/frozen_paths.tcl`` on run 016's SPEF), leave room for the
 added gate and wire:
@@ -839,11 +843,9 @@ those that only gain one keep their wire and get a branch. The clock tree gains
 the new flop as the third sink of ``clknet_leaf_189``, which drives
 ``control[2]`` and ``control[3]``.
 
-The register stays out of the scan chains. Stitching it in would cut a frozen
-chain link, change that chain's length and the chain list that the tester
-shifts, and reroute two more nets. Its output reaches two scanned registers
-(``control[2]`` through the clear and ``read_data_hold[5]`` through the read
-data), so faults behind it can be observed, but a tester cannot set it: in
-shift and capture it holds what its own mux loads, which leaves the clear and
-CONTROL[5]'s read path with lower scan coverage. The scan shift check runs on
-the ECO's netlist with the frozen chain list.
+The register is a scan flop and joins chain 2 between ``control[2]`` and
+``control[3]``, which share its clock leaf and edge, so the link needs no
+lockup latch. Scan is full, and the scan shift check holds every flop of the
+netlist to a chain. The chain grows from 1,007 to 1,008 flops, under the
+2,048 that the shift length allows, and its scan enable (``net896``) gains a
+load. The ECO stage writes the chain list of its layout from the frozen one.

@@ -51,6 +51,16 @@ if {[net_of hold4627/A] ne [net_of {u_core.u_spi_slave.request_hold_data\[5\]$_D
     error "eco: hold4627 does not delay write data bit 5"
 }
 
+# The chain link from control[2] to control[3]
+set next_scan_in [iterm {u_core.u_regfile.control\[3\]$_DFFE_PP0P_/SCD}]
+if {[$next_scan_in getNet] ne $enable} {
+    error "eco: control\[3\] does not follow control\[2\] in its scan chain"
+}
+set scan_enable [net_of {u_core.u_regfile.control\[3\]$_DFFE_PP0P_/SCE}]
+if {[net_of {u_core.u_regfile.control\[2\]$_DFFE_PP0P_/SCE}] ne $scan_enable} {
+    error "eco: control\[2\] and control\[3\] take different scan enables"
+}
+
 set hold_pin [iterm _48712_/A2]
 if {[$hold_pin getNet] ne $enable} {
     error "eco: _48712_/A2 is not on monitor_enable"
@@ -110,16 +120,19 @@ proc move_pin {iterm net} {
     $iterm connect $net
 }
 
-# monitor_single: a plain flop on monitor_enable's clock leaf and reset, loaded
-# by a write to CONTROL. It stays out of the scan chains, whose links and
-# lengths are frozen.
+# monitor_single: a scan flop on monitor_enable's clock leaf and reset net,
+# loaded by a write to CONTROL. Scan is full, so it joins chain 2 between
+# control[2] and control[3], which share its leaf and edge.
 set single [add_net {u_core.u_regfile.monitor_single}]
 set single_next [add_net eco_monitor_single_next]
-set flop [add_cell sg13g2_dfrbpq_1 {u_core.u_regfile.monitor_single$_DFFE_PP0P_}]
+set flop [add_cell sg13g2_sdfrbpq_1 {u_core.u_regfile.monitor_single$_DFFE_PP0P_}]
 join_pin $flop CLK $clock_leaf
 join_pin $flop RESET_B $reset_net
 join_pin $flop D $single_next
 join_pin $flop Q $single
+join_pin $flop SCD $enable
+join_pin $flop SCE $scan_enable
+move_pin $next_scan_in $single
 set select [add_cell sg13g2_mux2_1 eco_monitor_single_select]
 join_pin $select A0 $single
 join_pin $select A1 $write_data
@@ -339,6 +352,31 @@ check_placement -verbose
 check_wiring
 detailed_route -check_only -output_drc $::env(ECO_DIR)/reports/eco_final_drc.rpt
 check_antennas
+
+# Chain list: the new flop after control[2], the rest of chain 2 one on
+set chains_in [open $::env(FROZEN_CHAINS)]
+set chains_out [open $::env(ECO_DIR)/scan_chains.txt w]
+set inserted 0
+while {[gets $chains_in line] >= 0} {
+    if {[string match "#*" $line]} {
+        puts $chains_out $line
+        continue
+    }
+    lassign $line chain position instance edge source
+    if {$inserted && $chain == 2} {
+        incr position
+    }
+    puts $chains_out "$chain $position $instance $edge $source"
+    if {$instance eq {u_core.u_regfile.control[2]$_DFFE_PP0P_}} {
+        puts $chains_out "$chain [expr {$position + 1}] [$flop getName] $edge $source"
+        set inserted 1
+    }
+}
+close $chains_in
+close $chains_out
+if {!$inserted} {
+    error "eco: control\[2\] is not in the frozen chain list"
+}
 
 write_db $::env(ECO_DIR)/6_final.odb
 write_def $::env(ECO_DIR)/6_final.def

@@ -39,8 +39,8 @@ except = ["u_core.u_regfile.monitor_single$_DFFE_PP0P_"]
 reason = "the monitor_single register of the ECO is a new sink of monitor_enable's clock leaf; the fill and decap cells that its seven cells replace are not counted by placement"
 
 # The ECO's own targets, from its plan: seven cells, no frozen cell moved or
-# removed, and 19 nets routed again (the seven new ones and twelve frozen nets
-# whose pins change)
+# removed, and 20 nets routed again (the seven new ones and thirteen frozen
+# nets whose pins change)
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -55,7 +55,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 19
+max = 20
 
 # Power at the 120 MHz workload, the chip's budget since release 1.1
 [[goal]]
