@@ -21,3 +21,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 014-clock-power,2026-12-22,858678e,signoff,0.262,0,0.027,0,0,1027090,"release 1.1: gate copies clustered as registers, buf_4 leaves, shared balance delay, clock leaf table read from the new layout (52 leaves); whole sign-off from a clean checkout with --record: SIGNOFF OPEN, 28 passed, mutants open; power 102.59 mW (clock 24.6), clk spread 0.451 ns, utilization 53.0%"
 015-grade-133,2026-12-22,1340277,signoff,0.032,0,0.009,0,,1030360,"133 MHz grade: release 1.1 layout at 7.5 ns -0.546 ns (240 endpoints, 211 SRAM reads); synthesis and layout at 7.5 ns, SRAM lead per macro, read registers at the pins, the normalizer's select register, clock leaf table from the new layout; --only slack at 7.5 ns +0.032 ns, at 8.333 ns +0.622 ns"
 016-release-1.2,2026-12-22,90164ff,signoff,0.032,0,0.009,0,0,1030360,"whole sign-off of the release 1.2 layout from clean clones with --record: 120 MHz SIGNOFF OPEN 28 passed (mutants), 133 MHz SIGNOFF OPEN 25 passed (the locked bench's monitor test at 7.5 ns and the runs that stop on it); power 104.25 and 107.92 mW; release runs FAIL on those items alone; views of both grades miss nothing"
+017-frozen-rebuild,2026-12-23,100a5f5,final,,,,,,1030360,"release 1.2 rebuilt from a clean checkout of its commit: synthesis netlist, final DEF, final netlist and chain list equal byte for byte; GDS equal by XOR of every layer (0 differing shapes)"
+018-eco-layout,2026-12-23,89966f2,eco,,,,0,0,1030490,"release 1.3 ECO on the frozen database: first layout 23 nets changed (4 neighbours moved by the router); final 7 cells, 0 moved, 20 nets routed again after keeping the wires of nets that only gain a pin, room under no Metal1/Metal2 wire, the write data behind its hold delay and the register in scan chain 2; --only slack at 7.5 ns +0.032 / +0.009 ns"
+019-eco-signoff,2026-12-23,89966f2,signoff,0.032,0,0.009,0,92699,1030490,"whole sign-off of the ECO layout from a clean clone with --record: 120 MHz SIGNOFF OPEN 27 passed (mutants, extra rules GFil.j and Slt.c.TM2, power goal), 133 MHz SIGNOFF OPEN 26 passed (the locked monitor test at 7.5 ns and the runs that stop on it); frozen passes; power 110.47 and 115.19 mW with line buffer accesses counted; views of both grades miss nothing"
