@@ -375,17 +375,18 @@ runs/017 to runs/019.
      - serious
      - The clear takes the clk-side ``monitor_done``, which already reaches
        the register file; it comes on edge 8n + 5 and the controller samples
-       the enable on 8n + 10. The new cells sit within 300 um of the register
-       file's pins.
-     - ``monitor_single`` run (one conversion for each enabling write) at
-       both grades; setup at 7.5 ns +0.032 ns as in release 1.2 (runs/019)
+       the enable on 8n + 10. The clear's two gates sit beside
+       ``control[2]``, 190 um from ``monitor_done``'s flop.
+     - ``monitor_single`` run (one conversion for each enabling write) passes
+       at both grades; setup at 7.5 ns +0.032 ns as in release 1.2 (runs/019)
    * - 22
      - A rebuilt base can use up the 0.75 mW between 104.25 mW and the 105 mW
        budget before any spare cell is counted.
      - serious
      - No new base: the ECO works on the release 1.2 database and adds seven
        cells. Building it found that the power figure itself was low (row 27).
-     - Power at the 120 MHz workload on the ECO layout (runs/019)
+     - Power at the 120 MHz workload on the ECO layout: the seven cells add
+       0.005 mW to the clock network (runs/019)
    * - 23
      - The plan edited the frozen RTL and built a new base with spare cells,
        which release 1.2 lacks, so a "metal-only" change saved no mask.
@@ -395,7 +396,7 @@ runs/017 to runs/019.
        unchanged and rebuild that database byte for byte; the change and the
        new run are patches in ``eco/``, with a configuration for each grade.
      - Frozen rebuild (runs/017); the sign-off's frozen, equiv and rtl checks
-       of both ECO configurations (runs/019)
+       of both ECO configurations pass (runs/019)
    * - 24
      - The 133 MHz grade stays open on the monitor test, since continuous
        conversions keep their race.
@@ -409,7 +410,8 @@ runs/017 to runs/019.
      - should fix
      - Frozen nets that only gain a pin keep their wire and get a branch, and
        each new cell takes room with no Metal1 or Metal2 wire over it.
-     - The frozen check: 19 nets routed again, no cell moved (runs/018)
+     - The frozen check: 19 nets routed again, no cell moved; 20 with the scan
+       link of row 29 (runs/018)
    * - 26
      - Straight from its flop, the new register's write data misses hold in
        shift by 0.063 ns at fast.
@@ -428,7 +430,7 @@ runs/017 to runs/019.
        from the run's activity. The 105 mW budget becomes a goal of the
        120 MHz configuration.
      - ``make sram_power_check`` and its bad case; power at the workload
-       (runs/019)
+       110.47 mW at 120 MHz, over the goal and listed (runs/019)
    * - 28
      - The README counted 13 lockup latches; the scan shift
        check of the release 1.2 layout reads 14 (2, 1, 0, 1, 3, 4, 1 and 2 on
@@ -436,3 +438,13 @@ runs/017 to runs/019.
      - minor
      - The figure is taken from the check's output, for the ECO layout too.
      - ``scan_sim`` on the ECO netlist (runs/019)
+   * - 29
+     - With the new register a plain flop outside the chains, the scan shift
+       check fails every chain ("1 flops of the netlist have no scan input"),
+       and the specification asks for full scan.
+     - must fix
+     - The register is a scan flop on the link from ``control[2]`` to
+       ``control[3]`` in chain 2, on the same clock leaf and edge; the ECO
+       stage writes the chain list.
+     - ``scan_sim`` on the ECO netlist: 8 passed, chain 2 with 1,008 flops
+       (runs/018, runs/019)

@@ -11,9 +11,11 @@ start-up sequence and the tester must provide.
 Hand-off
 --------
 
-``make views`` writes the hand-off into ``build/kauri_trn/views/`` from the
-final layout (``6_final.odb``, ``.def`` and ``.gds``). Nothing in that folder is
-committed. The pad list is the one hand-off document that is committed, since
+``make eco-views`` writes the hand-off of release 1.3 into
+``build/kauri_trn_eco/views/`` from the ECO layout (``6_final.odb``, ``.def`` and
+``.gds`` of that folder), with the recipes of ``make views``, which writes release
+1.2's into ``build/kauri_trn/views/``. The file names are the same. Nothing in
+those folders is committed. The pad list is the one hand-off document that is committed, since
 the package drawing is made from it.
 
 .. list-table::
@@ -130,6 +132,12 @@ from ``product[3]``), and hold +0.046 ns; at fast, hold +0.010 ns
 (``u_core.u_line_buffer.u_lane_3.u_macro/A_ADDR[4]`` from ``write_col[4]``), where
 the sign-off reads +0.704, +0.032, +0.046 and +0.010 ns. The IR report reads
 "ir report: 4 nets, nothing over its limit".
+
+The hand-off run of release 1.3 (run 019: ``make eco-views`` in the clean clone
+of that run, on the ECO layout) reads the same: the twelve summaries report
+nothing missed, with setup at slow +0.703 ns (120 MHz) and +0.031 ns (133 MHz),
+hold +0.046 ns at slow and +0.010 ns at fast on the same endpoints, and the IR
+report reads "ir report: 4 nets, nothing over its limit".
 
 The last line says how many items were missed, and a list of them comes before
 it.
@@ -282,9 +290,9 @@ same files for both.
    * - clk, res_clk, res_phase_clk, mon_clk
      - 8.333, 16.667, 16.667 and 66.667 ns
      - 7.5, 15.0, 15.0 and 60.0 ns (mon_clk 16.7 MHz)
-   * - Sign-off configuration
-     - ``signoff/kauri_trn.toml``
-     - ``signoff/kauri_trn_133.toml``
+   * - Sign-off configuration (release 1.3; release 1.2's in brackets)
+     - ``signoff/kauri_trn_eco.toml`` (``kauri_trn.toml``)
+     - ``signoff/kauri_trn_133_eco.toml`` (``kauri_trn_133.toml``)
    * - Constraints of the hand-off
      - ``kauri_trn_120_func.sdc``, ``kauri_trn_120_shift.sdc``
      - ``kauri_trn_133_func.sdc``, ``kauri_trn_133_shift.sdc``
@@ -294,11 +302,12 @@ same files for both.
    * - Hold, worst of both modes and three corners (sign-off)
      - +0.009 ns
      - +0.009 ns
-   * - Power at the workload (sign-off)
-     - 104.25 mW
-     - 107.92 mW
-   * - Verdict of the sign-off (runs/016)
-     - SIGNOFF OPEN: the mutant bar alone
+   * - Power at the workload (sign-off, line buffer accesses counted)
+     - 110.47 mW
+     - 115.19 mW
+   * - Verdict of the sign-off (runs/019)
+     - SIGNOFF OPEN: the mutant bar, two of the kit's extra design rules, and
+       the 105 mW power goal (``tb/pending``)
      - SIGNOFF OPEN: the locked bench's monitor test at 7.5 ns, and the gate
        simulations, coverage and mutant runs that stop on it (``tb/pending``)
 
@@ -307,10 +316,11 @@ has no at-speed scan capture (scan runs at 25 MHz), so the test is a
 functional pattern run at the grade's clock, for example the workload of the chip's
 testbench, a frame and map through the pixel port with every result compared.
 The testbench itself runs at the grade's clock with ``+period_ns=7.5``. At 7.5 ns
-its monitor test fails on its own timing (a conversion ends between its clearing
-write and its look at irq; ``tb/pending``), so a test program for the grade
-needs a monitor sequence of its own; the workload, reset, collision, SPI and
-limits tests pass at both periods.
+its monitor test fails on its own timing (a continuous conversion ends between
+its clearing write and its look at irq; ``tb/pending``), so a test program for
+the grade takes the monitor with single conversions, as the bench's
+``monitor_single`` run does; the workload, reset, collision, SPI, limits and
+single-conversion tests pass at both periods.
 
 The monitor runs at 16.7 MHz in the faster grade, clk divided by 8 as before.
 Its setup (3.0 ns), hold (1.0 ns) and output (6.0 ns) figures are met at that

@@ -849,3 +849,14 @@ lockup latch. Scan is full, and the scan shift check holds every flop of the
 netlist to a chain. The chain grows from 1,007 to 1,008 flops, under the
 2,048 that the shift length allows, and its scan enable (``net896``) gains a
 load. The ECO stage writes the chain list of its layout from the frozen one.
+
+Power. The seven cells add 0.005 mW to the clock network and microwatts
+elsewhere. While the ECO was built, the sign-off's SRAM figures turned out low:
+its power analysis weighs a Liberty condition on a clock pin by the product of
+its pins' duties, and the line buffer ties MEN to WEN and MEN to REN, so each
+access of duty d counted d * d. The ECO configurations add the difference back
+(``power.macro_mw``, from ``scripts/sram_clock_power.py``): 6.2 mW at 120 MHz
+and 7.3 mW at 133 MHz. The chip then draws 110.5 mW at the 120 MHz workload,
+over the 105 mW budget, as release 1.2 already did; a lower figure needs a new
+base (the line buffer's reads are one per camera pixel and macro, which the
+architecture fixes).

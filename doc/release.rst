@@ -1,5 +1,109 @@
-Kauri-TRN release 1.2
-=====================
+Kauri-TRN releases
+==================
+
+Release 1.3
+-----------
+
+Release 1.3 adds single monitor conversions (``CONTROL.monitor_single``, bit 5)
+and raises the ID version to 0x02, as a functional ECO on the routed database
+of release 1.2 (plan, Release 1.3: single monitor conversions). Nothing of
+release 1.2's layout moves: seven cells are added in room taken from fill and
+decap cells, 20 nets are routed again, and the pads, pins, outline, placement
+and clock tree are release 1.2's, with the new register as one more sink of an
+existing clock leaf.
+
+At the pins and registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - 
+     - Release 1.2
+     - Release 1.3
+   * - ``ID``
+     - 0x4B54_LL01
+     - 0x4B54_LL02
+   * - ``CONTROL[5]``
+     - reads 0, writes ignored
+     - ``monitor_single``, RW, reset 0
+   * - ``CONTROL.monitor_enable``
+     - changed by host writes only
+     - also cleared by the end of a conversion while ``monitor_single`` is set
+   * - Pins, pads, port timing
+     - 
+     - unchanged
+
+The commits:
+
+- Frozen design: 100a5f5 (release 1.2; its layout is built from 1340277 and
+  rebuilds byte for byte from a clean checkout of 100a5f5, runs/017).
+- ECO: 89966f2, the last commit that changes an input of the ECO layout
+  (``eco/``, the ECO stage's make rules).
+- Record: 736336b (``runs/signoff.csv``, rows ``kauri_trn_eco`` and
+  ``kauri_trn_133_eco``).
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+The chip is not signed off. The whole sign-off of the ECO layout (run 019,
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of 89966f2) ends:
+
+- 120 MHz grade (``signoff/kauri_trn_eco.toml``): SIGNOFF OPEN, 27 checks
+  passed; open are the mutant bar, two of the kit's extra design rules and the
+  105 mW power goal.
+- 133 MHz grade (``signoff/kauri_trn_133_eco.toml``): SIGNOFF OPEN, 26 checks
+  passed; open are the locked bench's monitor test at 7.5 ns and the gate
+  simulations, coverage and mutant runs that stop on it, as in release 1.2.
+
+In short, at 120 and at 133 MHz:
+
+- The frozen check passes at both: ports, pins, pin order, outline, placement
+  and clock tree are release 1.2's, the new register being the tree's one new
+  sink. The ECO's targets are met: 7 cells added, 0 moved, 0 removed, 20 nets
+  routed again.
+- Equivalence with the synthesis of the patched RTL and the RTL check against
+  the patched RTL pass, as do crossings, structure and size.
+- Timing passes in both modes at three corners as in release 1.2: setup at
+  slow +0.704 and +0.032 ns in func, +0.670 ns in shift, hold +0.009 ns.
+  The change's own paths have 2.4 ns and more of setup slack at 7.5 ns.
+- The bench passes on the patched RTL and on both netlists, the
+  single-conversion run at both grades, and at 120 MHz coverage (99.75% of
+  lines, 98.69% of branches) too. LVS (27 of 27) and the main design rule deck
+  with density pass.
+- Power at the workload, with the line buffer SRAMs' accesses counted, is
+  110.47 mW at 120 MHz and 115.19 mW at 133 MHz (runs/019 gives why the earlier
+  figures were 6.2 and 7.3 mW low). Static drop 5.13 and 5.59 mV on VDD, 3.19
+  and 3.38 mV on VSS, 2.36 mV on AVDD and 2.03 mV on AVSS.
+- The project's own checks pass on the ECO layout: floorplan (53.0%), clock
+  tree (spread 0.451 ns, every SRAM lead within bounds, result port registers at
+  3.385 ns), monitor zone and supply, pad list, supply feed points, scan shift of
+  all eight chains (chain 2 with the new register, 14 lockup latches in all),
+  the four-state reset check with ID 0x02, and the SRAM power figures of both
+  configurations.
+- ``make eco-views``: every timing summary of both grades reports nothing
+  missed, and the IR report nothing over its limit.
+
+What is not
+~~~~~~~~~~~
+
+- Power at 120 MHz misses the 105 mW goal (110.47 mW). Release 1.2's 104.25 mW
+  left out about 6.2 mW of line buffer accesses, so that release missed it too.
+- The kit's extra rules, run once on this layout: GFil.j (92,676 places where
+  a GatPoly fill bar of the project's fill ends on or just inside an Activ fill
+  square) and Slt.c.TM2 (23 TopMetal2 connections of 60 um between the pads and
+  the core ring). Both come from the frozen fill script and pad ring.
+- Mutants: 24 of 30 against 26 (16 of 20 passes), a 'tool:' row; one new
+  survivor in the changed control draw, which changes no output.
+- The locked bench's monitor test at 7.5 ns, and the runs at that grade that
+  stop on it.
+- The release bars: @RELEASELINE@
+
+Release 1.2 stays buildable, and is signed off, from its commit 100a5f5
+(``make signoff-frozen``; run 016).
+
+Release 1.2
+-----------
 
 Release 1.2 adds a 133 MHz grade of the same die: one layout that signs off at
 120 MHz under the specification's limits and at 133.3 MHz (7.5 ns) under the
@@ -28,7 +132,7 @@ clone of run 016 rebuilt a final DEF byte for byte that of the working build.
 The run's record is commit 90164ff (``runs/signoff.csv``, both grades).
 
 What is signed off
-------------------
+~~~~~~~~~~~~~~~~~~
 
 The chip is not signed off. The whole sign-off of the release layout (run 016,
 ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone) ends:
@@ -63,7 +167,7 @@ In short, at 120 and at 133 MHz:
   and the IR report nothing over its limit (integration notes, Hand-off).
 
 What is not
------------
+~~~~~~~~~~~
 
 - Mutants: 24 of 30 against 26 (16 of 20 in control logic passes), a 'tool:'
   row, as in release 1.1; the normalizer's new register added no survivor.
@@ -79,8 +183,8 @@ What is not
 
 Release 1.1 stays buildable from its commit 858678e; release 1.0 from aefe15c.
 
-Kauri-TRN release 1.1
-=====================
+Release 1.1
+-----------
 
 Release 1.1 brings the chip's power at the workload down from 124.4 mW to
 102.6 mW with the same RTL, testbench, pads, package and outline. Only the
@@ -107,7 +211,7 @@ f4e4845, changes records, documents and a report script only. ``make views`` wri
 same layout.
 
 What is signed off
-------------------
+~~~~~~~~~~~~~~~~~~
 
 The chip is not signed off. The whole sign-off of the release layout (run 014,
 ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of 858678e) ends
@@ -133,7 +237,7 @@ SIGNOFF OPEN, with 28 checks passed and the mutant bar open. In short:
   with its bad case.
 
 What is not
------------
+~~~~~~~~~~~
 
 - Mutants: 24 of 30 caught over all modules against 26 (16 of 20 in control
   logic passes), as in release 1.0, since the RTL and the bench are unchanged.
@@ -160,8 +264,8 @@ release 1.0's figures (runs/014-clock-power.rst). Tags were set on these commits
 in the working copy but do not travel with the repository, so the commits are
 named here by hash.
 
-Kauri-TRN release 1.0
-=====================
+Release 1.0
+-----------
 
 Release 1.0 hands the chip to chip integration and to the package and board
 teams: the GDS with seal ring and fill, the monitor views, the pad list in
@@ -174,7 +278,7 @@ the checkout in which the ECO was tried). ``make views`` writes the hand-off
 folder from the same layout (integration notes, Hand-off).
 
 What is signed off
-------------------
+~~~~~~~~~~~~~~~~~~
 
 The chip is not signed off. The whole sign-off of the release layout (run 012,
 ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of 405c130) ends
@@ -199,7 +303,7 @@ SIGNOFF OPEN, with 28 checks passed and the mutant bar open. Its figures are in 
   check, each with its bad case.
 
 What is not
------------
+~~~~~~~~~~~
 
 - Mutants: 24 of 30 caught over all modules against 26 (16 of 20 in control
   logic passes). The six survivors are explained in ``signoff/pending``. Since
@@ -222,7 +326,7 @@ What is not
   (``runs/001-lanes.rst``).
 
 Hand-off
---------
+~~~~~~~~
 
 The GDS is ``build/kauri_trn/6_final.gds`` of the release build, with seal ring
 and fill. The monitor views are ``views/``. The pad list in package order is

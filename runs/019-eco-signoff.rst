@@ -9,7 +9,7 @@ ECO GDS and the synthesis of the patched RTL, then ``signoff/kauri_trn_eco.toml`
 (133 MHz), one after the other, and the project's own checks on the ECO layout.
 The clone's ECO DEF, netlist and chain list equal those of the working build
 byte for byte. ``make eco-views`` ran in the same clone after the 120 MHz run.
-The record is commit @RECORD@.
+The record is commit 736336b.
 
 Verdicts
 --------
