@@ -97,7 +97,11 @@ What is not
   survivor in the changed control draw, which changes no output.
 - The locked bench's monitor test at 7.5 ns, and the runs at that grade that
   stop on it.
-- The release bars: @RELEASELINE@
+- The release bars: ``signoff run ... --release`` at the record commit
+  736336b ends SIGNOFF FAIL at both grades on the items above alone, with 28
+  checks passed at 120 MHz and 27 at 133 MHz, the record check (19 of 19
+  figures) among them at both. The release leaves out the kit's extra rules, so
+  at 120 MHz their two rows have nothing under them and fail as rows to remove.
 
 Release 1.2 stays buildable, and is signed off, from its commit 100a5f5
 (``make signoff-frozen``; run 016).

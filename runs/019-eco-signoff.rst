@@ -141,7 +141,20 @@ out here):
 The clock tree reads as release 1.2's: the new register adds a third sink to a
 leaf that drove two, and no arrival of the figures above moves.
 
-Not run
--------
+Release runs
+------------
 
-The release runs (``--release``) of the ECO configurations: @RELEASE@
+``signoff run ... --release`` in run 019's clean clone, whose
+``runs/signoff.csv`` is that of the record commit 736336b:
+
+.. code-block:: text
+
+   SIGNOFF FAIL kauri_trn_eco (not signed off): 28 passed; failed: mutants, drc, goals; not applicable: rebuilt, levels, faults
+   SIGNOFF FAIL kauri_trn_133_eco (not signed off): 27 passed; failed: bench, coverage, mutants, gatesim; not applicable: rebuilt, levels, faults
+   both: PASS record 19 of 19 items
+
+Each fails on the listed items alone. At 120 MHz the release leaves out the
+kit's extra rules, as it does for a design of over 10,000 cells, so the main
+deck with density passes and the two rows of the extra rules have nothing
+under them ("nothing fails under the pending row kauri_trn_eco:drc:rule/GFil.j:
+remove the row"); they stand for the one run with the extra rules.

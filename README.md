@@ -116,8 +116,10 @@ Open, each a row of `tb/pending`:
   conversions, which keep their 840 ns spacing; the gate simulations, coverage
   and mutant runs of that grade stop on it. The run of single conversions
   passes at both grades.
-- The release bars allow nothing open, so `signoff run ... --release` cannot
-  pass at either grade while these are open.
+- The release bars allow nothing open: `signoff run ... --release` ends
+  SIGNOFF FAIL on these items alone, with 28 checks passed at 120 MHz and 27 at
+  133 MHz, the record among them (runs/019). It leaves out the kit's extra
+  rules, so at 120 MHz their two rows have nothing under them there.
 - The clock spread budget of 0.5 ns is the plan's own and was kept; no
   derivation from the timing paths was made (plan, Clock trees).
 - The cell count is well over the specification's estimate of about 32,000;
