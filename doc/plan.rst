@@ -788,9 +788,12 @@ addresses.
 
 The paths. Thirteen frozen nets change their pins and seven are new, 20 in all
 (with the scan link below).
-Their slacks on the frozen layout at 7.5 ns, slow corner, with release 1.2's
-extracted wires (``eco/frozen_paths.tcl`` on run 016's SPEF), leave room for the
-added gate and wire:
+Their slacks on the frozen layout at 7.5 ns, slow corner, functional mode, with
+release 1.2's extracted wires (``eco/frozen_paths.tcl`` on run 016's SPEF), leave
+room for the added gate and wire. Hold in shift mode is not in this table; it
+was found short on the first write data pin by the sign-off (runs/018).
+The read data pins here are the frozen register pins that each new gate now
+drives:
 
 .. list-table::
    :header-rows: 1
@@ -812,10 +815,14 @@ added gate and wire:
      - 2304, 1092
      - 5.530
      - 1.328
-   * - ``request_hold_data[5]`` Q
-     - 2341, 1274
+   * - ``hold4627`` X, write data bit 5 behind its hold delay
+     - 2330, 1266
      - 5.255
-     - 0.518
+     - no hold check (SPI crossing)
+   * - ``control[3]`` SCD, the scan link that the new flop joins
+     - 2609, 1085
+     - 6.239
+     - 0.787
    * - ``read_data_hold[0]`` D
      - 2326, 1213
      - 2.881

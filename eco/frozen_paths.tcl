@@ -50,7 +50,8 @@ set pins {
     _48705_/Y                                       "the CONTROL address decode"
     _72345_/Y                                       "the ID address decode"
     _72344_/Y                                       "the ID address decode, inverted"
-    u_core.u_spi_slave.request_hold_data\[5\]$_DFFE_PP0P_/Q "write data bit 5"
+    hold4627/X                                      "write data bit 5, behind its hold delay"
+    u_core.u_regfile.control\[3\]$_DFFE_PP0P_/SCD   "the scan link that the new flop joins"
     u_core.u_spi_slave.read_data_hold\[0\]$_DFF_PP0_/D "read data bit 0"
     u_core.u_spi_slave.read_data_hold\[1\]$_DFF_PP0_/D "read data bit 1"
     u_core.u_spi_slave.read_data_hold\[5\]$_DFF_PP0_/D "read data bit 5"
