@@ -69,7 +69,8 @@
       "+test=collisions",
       "+test=spi",
       "+test=monitor",
-      "+test=limits"
+      "+test=limits",
+      "+test=monitor_single"
     ]
   },
   "spec": "doc/plan.rst",
