@@ -40,14 +40,6 @@ $(STAMPS)/views.sha: FORCE
 
 FORCE:
 
-# Release 1.3 adds single monitor conversions as an ECO on the frozen release
-# 1.2 database. The RTL change and the bench's new run are patches in eco/,
-# applied to copies under the build folder; rtl/ and tb/ stay as they are.
-ECO_DIR      := $(BUILD)/eco
-ECO_SRC      := $(ECO_DIR)/src
-ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
-ECO_TESTS     = $(SIM_TESTS) monitor_single
-
 include tools/synth.mk
 include tools/pnr.mk
 include tools/sim.mk
@@ -56,27 +48,8 @@ include tools/handoff.mk
 clean:
 	rm -rf $(OUT) $(STAMPS)
 
-.PHONY: eco-src eco-bench
-
-$(STAMPS)/eco_src.sha: FORCE
-	@scripts/content_stamp.sh $@ $(ECO_PATCHES) $(sort $(wildcard rtl/*.v tb/*))
-
-$(ECO_SRC)/applied: $(STAMPS)/eco_src.sha
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
-	cp $< $@
-
-eco-src: $(ECO_SRC)/applied
-
-# The bench on the patched RTL: every run, or TEST=...
-eco-bench: eco-src
-	$(MAKE) bench RTL_DIR=$(ECO_SRC)/rtl TB_DIR=$(ECO_SRC)/tb SIM_DIR=$(ECO_DIR)/sim \
-	    TEST="$(if $(filter command line,$(origin TEST)),$(TEST),$(ECO_TESTS))"
-
-# Continuous integration: function checks, design and bench of the patched
-# copies at both grades, the counters' unit bench, the flow through global
-# placement, equivalence of the placed netlist, early sign-off, the floorplan
+# Continuous integration: function checks at both grades, the counters' unit
+# bench, the flow through global placement, equivalence of the placed netlist, early sign-off, the floorplan
 # rules, the supply feed points and the pad list against the layout, the
 # four-state reset check and the scan shift through every chain
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
@@ -97,7 +70,7 @@ POWER_SOURCES_DEF ?= $(OUT)/3_place.def
 check_power_sources: $(POWER_SOURCES_DEF)
 	scripts/power_sources.py --check $< $(SIGNOFF_COMMON)
 
-ci: ci-function ci-eco unit_bench unit_bench_selftest bench_selftest place equiv ci-early check_floorplan check_floorplan_selftest \
+ci: ci-function unit_bench unit_bench_selftest bench_selftest place equiv ci-early check_floorplan check_floorplan_selftest \
     check_power_sources ci-pads xcheck scan_sim scan_sim_selftest
 	@echo "ci: every step passed"
 
@@ -105,12 +78,6 @@ ci: ci-function ci-eco unit_bench unit_bench_selftest bench_selftest place equiv
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-function
 	signoff run $(SIGNOFF_CONFIG_133) --only design,bench --out $(BUILD)/signoff/ci-function-133
-
-# Release 1.3: the patches applied, and design and bench on the patched copies at both grades
-.PHONY: ci-eco
-ci-eco: eco-src
-	signoff run signoff/$(DESIGN)_eco.toml --only design,bench --out $(BUILD)/signoff/ci-eco
-	signoff run signoff/$(DESIGN)_133_eco.toml --only design,bench --out $(BUILD)/signoff/ci-eco-133
 
 # The pad list against the placed layout, whose pads are the final ones
 ci-pads: $(OUT)/3_place.def
@@ -120,32 +87,33 @@ ci-early: $(OUT)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/3_place.def --out $(BUILD)/signoff/ci-early
 	signoff run $(SIGNOFF_CONFIG_133) --early $(OUT)/3_place.def --out $(BUILD)/signoff/ci-early-133
 
-# The line buffer SRAMs' clock-pin power that each ECO configuration adds, from
-# a sign-off run's activity (SRAM_POWER_RUN); the 120 MHz figure must not pass
+# The line buffer SRAMs' clock-pin power that each configuration adds, from a
+# sign-off run's activity (SRAM_POWER_RUN); the 120 MHz figure must not pass
 # against the 133 MHz run
-SRAM_POWER_RUN ?= $(BUILD)/signoff/$(DESIGN)_eco
-SRAM_POWER_RUN_133 ?= $(BUILD)/signoff/$(DESIGN)_133_eco
+SRAM_POWER_RUN ?= $(BUILD)/signoff/$(DESIGN)
+SRAM_POWER_RUN_133 ?= $(BUILD)/signoff/$(DESIGN)_133
 
 .PHONY: sram_power_check sram_power_check_selftest
 
 sram_power_check:
-	scripts/sram_clock_power.py $(SRAM_POWER_RUN) --check signoff/$(DESIGN)_eco.toml
-	scripts/sram_clock_power.py $(SRAM_POWER_RUN_133) --check signoff/$(DESIGN)_133_eco.toml
+	scripts/sram_clock_power.py $(SRAM_POWER_RUN) --check signoff/$(DESIGN).toml
+	scripts/sram_clock_power.py $(SRAM_POWER_RUN_133) --check signoff/$(DESIGN)_133.toml
 
 sram_power_check_selftest:
-	@if scripts/sram_clock_power.py $(SRAM_POWER_RUN_133) --check signoff/$(DESIGN)_eco.toml > /dev/null; then \
+	@if scripts/sram_clock_power.py $(SRAM_POWER_RUN_133) --check signoff/$(DESIGN).toml > /dev/null; then \
 	    echo "SRAM power check passed the 120 MHz figure against the 133 MHz run"; exit 1; fi
-	@scripts/sram_clock_power.py $(SRAM_POWER_RUN_133) --check signoff/$(DESIGN)_eco.toml | grep "^FAIL"
+	@scripts/sram_clock_power.py $(SRAM_POWER_RUN_133) --check signoff/$(DESIGN).toml | grep "^FAIL"
 
-# Whole sign-off from a clean checkout: the frozen database, the ECO on it, the
-# command at each grade on the ECO layout, one after the other, then the
-# project's own checks on that layout; every step runs, and the target fails
-# if any did. signoff-frozen judges release 1.2's own layout.
-.PHONY: signoff signoff-frozen
+# Whole sign-off from a clean checkout: the command at each grade, one after the
+# other, then the project's own checks on the final layout; every step runs, and
+# the target fails if any did
+.PHONY: signoff
 
 signoff:
 	@status=0; \
 	$(MAKE) signoff-run || status=1; \
-	$(MAKE) eco-layout-checks || status=1; \
+	$(MAKE) layout_checks layout_checks_selftest || status=1; \
+	$(MAKE) scan_sim NETLIST=$(OUT)/6_final.v SCAN_CHAINS=$(OUT)/scan_chains.txt || status=1; \
+	$(MAKE) xcheck NETLIST=$(OUT)/6_final.v || status=1; \
 	$(MAKE) sram_power_check sram_power_check_selftest || status=1; \
 	exit $$status
