@@ -12,15 +12,6 @@ PNR_ENV = DESIGN=$(DESIGN) RESULTS_DIR=$(OUT) SDC_FILE=constraints/func.sdc VIEW
 
 .PHONY: check_floorplan check_floorplan_selftest layout_picture final
 
-# Release 1.3 ECO: a stage of its own on the frozen final database. The frozen
-# stages' GDS, views and checks then run on its layout with OUT moved there, and
-# the stages ahead of the final one are never remade in that folder.
-FROZEN_OUT   := $(BUILD)/$(DESIGN)
-ECO_OUT      := $(BUILD)/$(DESIGN)_eco
-ECO_SIGNOFF  := $(BUILD)/signoff/$(DESIGN)_eco
-ECO_MAKE      = $(MAKE) OUT=$(ECO_OUT) -o $(ECO_OUT)/5_route.odb -o $(ECO_OUT)/scan_chains.txt -o $(STAMPS)/flow_final.sha \
-                SIGNOFF_RUN=$(ECO_SIGNOFF) POWER_SOURCES_DEF=$(ECO_OUT)/6_final.def
-
 # Each stage is redone when its own scripts or the settings change
 STAGE_SCRIPTS_floorplan := setup sram_read floorplan pads macros scan_swap pdn analog_straps
 STAGE_SCRIPTS_place     := setup sram_read place scan_stitch
@@ -212,18 +203,10 @@ $(VIEW_OUT)/$(DESIGN)_timing_%.rpt: $(OUT)/6_final.odb $(VIEW_SPEFS) $(VIEW_SDCS
 # Sign-off of the layout from a clean build; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-# Release 1.2: both grades judge the frozen layout, each with its own configuration and record
-signoff-frozen: $(OUT)/6_final.gds $(OUT)/6_final.def
+signoff-run: $(OUT)/6_final.gds $(OUT)/6_final.def
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/$(DESIGN)_133.toml --out $(BUILD)/signoff/$(DESIGN)_133 $(SIGNOFF_FLAGS) || status=1; \
-	exit $$status
-
-# Release 1.3: both grades judge the ECO layout
-signoff-run: $(FROZEN_OUT)/6_final.def eco-gds eco-synth eco-src
-	@status=0; \
-	signoff run signoff/$(DESIGN)_eco.toml --out $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(DESIGN)_133_eco.toml --out $(BUILD)/signoff/$(DESIGN)_133_eco $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # Own checks on the final layout, each with a case that it must reject
@@ -278,37 +261,3 @@ layout_checks_selftest: $(OUT)/6_final.def
 	@if scripts/check_analog_supply.py $(OUT)/selftest/analog_drop $(ORFS_IHP)/lef/sg13g2_tech.lef $(OUT)/6_final.def \
 	    > $(LOGS)/check_analog_supply_selftest.log 2>&1; then echo "analog supply check passed a 30 mV drop"; exit 1; fi
 	@grep "^FAIL" $(LOGS)/check_analog_supply_selftest.log | head -n 3
-
-.PHONY: eco-layout eco-gds eco-views eco-layout-checks
-
-$(STAMPS)/eco_stage.sha: FORCE
-	@scripts/content_stamp.sh $@ eco/monitor_single.tcl flow/settings.tcl flow/corners.tcl flow/sram_read.tcl
-
-eco-layout: $(ECO_OUT)/6_final.def
-
-# A new ECO layout takes its GDS and views with it
-$(ECO_OUT)/6_final.odb $(ECO_OUT)/6_final.def $(ECO_OUT)/6_final.v &: $(FROZEN_OUT)/6_final.odb $(STAMPS)/eco_stage.sha
-	@mkdir -p $(ECO_OUT)/logs $(ECO_OUT)/reports
-	rm -rf $(ECO_OUT)/6_final.gds $(ECO_OUT)/views
-	$(PNR_ENV) FROZEN_DB=$(FROZEN_OUT)/6_final.odb FROZEN_CHAINS=$(FROZEN_OUT)/scan_chains.txt ECO_DIR=$(ECO_OUT) \
-	    $(PNR) -exit eco/monitor_single.tcl \
-	    > $(ECO_OUT)/logs/6_eco.log 2>&1 || \
-	    { tail -n 30 $(ECO_OUT)/logs/6_eco.log; rm -f $(ECO_OUT)/6_final.odb $(ECO_OUT)/6_final.def $(ECO_OUT)/6_final.v; exit 1; }
-	cp $(FROZEN_OUT)/pad_order.txt $(ECO_OUT)/
-	@grep -hE "^eco: " $(ECO_OUT)/logs/6_eco.log | cut -c 1-160
-	@grep -hA4 "^extracted:" $(ECO_OUT)/logs/6_eco.log
-
-eco-gds: $(ECO_OUT)/6_final.def
-	$(ECO_MAKE) gds
-
-eco-views: $(ECO_OUT)/6_final.def
-	$(ECO_MAKE) views
-
-# The own checks on the ECO layout, with their bad cases; the register of the
-# ECO is outside the chains, whose list is the frozen one
-eco-layout-checks: $(ECO_OUT)/6_final.def
-	@status=0; \
-	$(ECO_MAKE) layout_checks layout_checks_selftest || status=1; \
-	$(MAKE) scan_sim NETLIST=$(ECO_OUT)/6_final.v SCAN_CHAINS=$(ECO_OUT)/scan_chains.txt SCAN_SIM_DIR=$(ECO_DIR)/scan_shift || status=1; \
-	$(MAKE) xcheck NETLIST=$(ECO_OUT)/6_final.v TB_DIR=$(ECO_SRC)/tb XCHECK_DIR=$(ECO_DIR)/xcheck || status=1; \
-	exit $$status

@@ -5,7 +5,7 @@ SYNTH_THREADS := $(shell t=$(THREADS); echo $$(( t < 8 ? t : 8 )))
 KIT_IO_LIB    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 ANALOG_PAD_LIB := signoff/sg13g2_IOPadAnalog.lib
 
-.PHONY: equiv eco-synth
+.PHONY: equiv
 
 synth: $(SYNTH_NETLIST)
 
@@ -27,22 +27,3 @@ NETLIST ?= $(OUT)/3_place.v
 
 equiv: $(NETLIST)
 	tools/eqcheck/run.sh $(NETLIST) $(OUT)/equiv $(LANES) $(SYNTH_THREADS) $(OUT)/synth_hints $(RTL_FILES)
-
-# The patched RTL of the release 1.3 ECO, synthesized as the frozen RTL was,
-# for the equivalence of the ECO layout
-ECO_SYNTH_DIR     := $(ECO_DIR)/synth
-ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/1_synth.v
-
-eco-synth: $(ECO_SYNTH_NETLIST)
-
-# Only the patched RTL's content counts, not the bench patch
-$(STAMPS)/eco_rtl.sha: $(ECO_SRC)/applied
-	@scripts/content_stamp.sh $@ $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-
-$(ECO_SYNTH_NETLIST): $(STAMPS)/eco_rtl.sha $(STAMPS)/sdc.sha $(STAMPS)/views.sha $(STAMPS)/lanes $(ANALOG_PAD_LIB) tools/synth.tcl
-	@mkdir -p $(ECO_SYNTH_DIR)/reports $(ECO_SYNTH_DIR)/logs
-	rm -rf $(ECO_SYNTH_DIR)/synth_hints
-	gatesyn tools/synth.tcl $(ECO_SYNTH_DIR) $(LANES) $(SYNTH_THREADS) $(KIT_IO_LIB) $(ANALOG_PAD_LIB) constraints/func.sdc \
-	    $(addprefix $(ECO_SRC)/,$(RTL_FILES)) > $(ECO_SYNTH_DIR)/logs/1_synth.log 2>&1 \
-	    || { tail -n 20 $(ECO_SYNTH_DIR)/logs/1_synth.log; exit 1; }
-	@cat $(ECO_SYNTH_DIR)/reports/synth_counts.rpt
