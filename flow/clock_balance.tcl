@@ -577,10 +577,14 @@ foreach {clock skip_pattern} {clk {} pix_clk u_core.u_pixel_rx.capture_*} {
                 }
             }
         }
+        # Leaves of clk may arrive up to the spread window early; only those
+        # earlier still are delayed, and only by what brings them inside it
+        set window [expr {$clock eq "clk" ? $clk_leaf_window : $balance_tolerance}]
+        set allowed [expr {$window - $balance_tolerance}]
         set qualifies [dict create]
         foreach name [dict keys $need] {
             if {[dict exists $up $name] && [dict exists $children $name] && ![dict exists $bad $name]
-                && [dict get $need $name] - $shared_margin >= $balance_tolerance} {
+                && [dict get $need $name] - $shared_margin >= $window} {
                 dict set qualifies $name 1
             }
         }
@@ -600,7 +604,7 @@ foreach {clock skip_pattern} {clk {} pix_clk u_core.u_pixel_rx.capture_*} {
         dict for {name flag} $delayed {
             set net [$block findNet $name]
             set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-            foreach cell [delay_chain [expr {[dict get $need $name] - $shared_margin}]] {
+            foreach cell [delay_chain [expr {[dict get $need $name] - $shared_margin - $allowed}]] {
                 delay_leaf $net $loads $cell
                 incr added
                 incr shared_cells
@@ -619,11 +623,11 @@ foreach {clock skip_pattern} {clk {} pix_clk u_core.u_pixel_rx.capture_*} {
 
         dict for {net_name value} $means {
             set deficit [expr {$target - $value}]
-            if {$deficit < $balance_tolerance || [dict exists $shared $net_name]} {
+            if {$deficit < $window || [dict exists $shared $net_name]} {
                 continue
             }
             set iterms [lmap entry [dict get $leaves $net_name] {lindex $entry 1}]
-            foreach cell [delay_chain $deficit] {
+            foreach cell [delay_chain [expr {$deficit - $allowed}]] {
                 delay_leaf [$block findNet $net_name] $iterms $cell
                 set net_name [[[lindex $iterms 0] getNet] getName]
                 incr added

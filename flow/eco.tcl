@@ -55,13 +55,12 @@ foreach {inst_name master} $setup_resizes {
 }
 
 # Clock leaf delays on extracted wires
-# The tree's balance works from placement estimates; on the sign-off's extracted
-# wires the registers of clk spread 0.511 ns in the layout built without this
-# table (commit 7215b40; 0.652 ns in run 010). flow/clock_leaf_delays.txt,
-# written by scripts/clock_leaf_eco.tcl from that layout and its SPEF, makes each
+# The tree's balance works from placement estimates. flow/clock_leaf_delays.txt,
+# written by scripts/clock_leaf_eco.tcl from a layout and its SPEF, makes each
 # early leaf's driver smaller where it is a buffer, or puts a short chain of
 # buffers ahead of it. Room for each new cell comes from the decaps nearest its
-# driver.
+# driver. Releases 1.1 to 1.3 needed it for their 0.5 ns spread; the table is
+# empty since the tree was built to a wider window.
 set leaf_table [file join [file dirname [info script]] clock_leaf_delays.txt]
 set eco_cells [dict keys $setup_resizes]
 set decap_bins [dict create]

@@ -124,24 +124,27 @@ set ::env(GPL_ROUTABILITY_DRIVEN) 1
 # The fanout limit of 8 binds the tree as it binds logic. The tree builder
 # clusters the clock gate copies as it clusters registers (it takes them for
 # macros, whose clusters it would otherwise let span 1.5 mm), and picks the
-# leaf buffer whose limit, derated, covers a cluster's load: buf_4 at a derate
-# of 0.6, where its default of 0.01 picked buf_16 and added dummy loads (the
-# power breakdown of release 1.0's layout puts 16 mW in those leaves).
+# leaf buffer whose limit, derated, covers a cluster's load. Its default derate
+# of 0.01 picked buf_16 and added dummy loads (16 mW in release 1.0's leaves);
+# at 1.0 most leaves take buf_2, 1.9 mW less than buf_4 at 0.6 (runs/020).
 set ::env(CTS_CLUSTER_SIZE) 8
 set ::env(CTS_CLUSTER_DIAMETER) 60
 set ::env(CTS_BUF_DISTANCE) 600
 set ::env(CTS_BUF_LIST) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_tree_buffer sg13g2_buf_8
-set cts_sink_cap_derate 0.6
+set cts_sink_cap_derate 1.0
 # Clock gates are copied down to six registers within 60 um, which the weak gate
-# cell drives within the 150 ps clock slew at typical, and leaves are balanced
-# with delay cells to within the tolerance of the target. Delay that every leaf
-# under a tree net needs goes once ahead of that net's driver, short of it by
-# the shared margin.
+# cell drives within the 150 ps clock slew at typical. Leaves of clk may arrive
+# up to the spread window ahead of the target (the spread that the design needs,
+# derived in the plan's power plan); earlier ones get delay cells that bring
+# them inside it. Other clocks' leaves are balanced to within the tolerance.
+# Delay that every leaf under a tree net needs goes once ahead of that net's
+# driver, short of it by the shared margin.
 set gate_fanout 6
 set gate_span 60
 set clock_wire_length 600
 set balance_tolerance 0.2
+set clk_leaf_window 0.6
 set balance_percentile 98
 set balance_leaf_buffer sg13g2_buf_4
 set shared_margin 0.05
@@ -150,14 +153,16 @@ set shared_margin 0.05
 # func; the test input of the SPI clock mux, which clocks miso_q in shift, for
 # spi_miso's shift budget; the res_phase_clk sampler and the mon_clk divider, so
 # that the result port registers and the monitor interface, behind their own
-# trees, stay within the insertion limit; and the test input of the mon_clk mux,
-# which brings the monitor interface near the other registers in shift
+# trees, stay within the insertion limit; and the test inputs of the mon_clk and
+# res_phase_clk muxes, which bring the monitor interface and the result port
+# registers near the mean of the other registers in shift
 set early_clock_pins {
     {u_core.u_regfile.irq$_DFF_PP0_/CLK} 1.0
     u_core.u_clock_reset.u_spi_clk_mux.u_cell/A1 1.6
     {u_core.u_clock_reset.res_phase_q$_DFF_NP0_/CLK} 0.7
     {u_core.u_clock_reset.mon_div*/CLK} 1.6
     u_core.u_clock_reset.u_mon_clk_mux.u_cell/A1 1.0
+    u_core.u_clock_reset.u_res_phase_mux.u_cell/A1 0.8
 }
 # miso_q, on the falling edge of the SPI clock, takes its inverter's clock straight
 # from the SPI clock mux, for spi_miso's budget in shift, where that mux gives clk
