@@ -29,15 +29,25 @@ set reset_pins [get_pins {u_core.u_clock_reset.u_pix_rst_sync.stage*/RESET_B}]
 if {[llength $reset_pins] != 2} {
     error "eco: the pixel reset synchronizer has [llength $reset_pins] reset pins, not 2"
 }
-lappend touched [[sta::sta_to_db_pin [lindex $reset_pins 0]] getNet]
-for {set index 0} {$index < [llength $pixel_reset_delay_cells]} {incr index} {
-    lassign [[[sta::sta_to_db_pin [lindex $reset_pins 0]] getInst] getLocation] x y
-    insert_buffer -buffer_cell [lindex $pixel_reset_delay_cells $index] -load_pins $reset_pins \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 3.78 * ($index / 2 + 1)}]] \
-        -buffer_name pixel_reset_delay_$index -net_name pixel_reset_delayed_$index
-    lappend touched [[sta::sta_to_db_pin [lindex $reset_pins 0]] getNet]
+# Hold repair may have given each pin a buffer of its own; each net then gets its own chain
+set reset_groups [dict create]
+foreach pin $reset_pins {
+    dict lappend reset_groups [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
 }
-puts "eco: [llength $pixel_reset_delay_cells] delay cells ahead of u_pix_rst_sync's reset pins"
+set group_index 0
+dict for {net_name pins} $reset_groups {
+    set prefix [expr {$group_index == 0 ? "" : "${group_index}_"}]
+    lappend touched [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+    for {set index 0} {$index < [llength $pixel_reset_delay_cells]} {incr index} {
+        lassign [[[sta::sta_to_db_pin [lindex $pins 0]] getInst] getLocation] x y
+        insert_buffer -buffer_cell [lindex $pixel_reset_delay_cells $index] -load_pins $pins \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 3.78 * ($index / 2 + 1)}]] \
+            -buffer_name pixel_reset_delay_$prefix$index -net_name pixel_reset_delayed_$prefix$index
+        lappend touched [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+    }
+    incr group_index
+}
+puts "eco: [llength $pixel_reset_delay_cells] delay cells ahead of u_pix_rst_sync's reset pins, on [dict size $reset_groups] nets"
 
 # Setup at slow
 # Cells of the routed layout resized where the sign-off's timing misses, as
