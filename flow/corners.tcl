@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/sram_read.tcl
+source [file dirname [info script]]/spare_keep.tcl
 
 set_thread_count $::env(NUM_CORES)
 
@@ -44,11 +45,13 @@ proc connect_supplies {} {
     global_connect
 }
 
-# Stages handed over between the router and openroad go by DEF
+# Stages handed over between the router and openroad go by DEF, which carries
+# no don't-touch, so the spare cells are kept again on every read
 proc load_def {stage} {
     read_def $::env(RESULTS_DIR)/$stage.def
     read_constraints
     keep_sram_read_nets
+    keep_spare_cells
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_dont_use $::env(DONT_USE_CELLS)

@@ -17,6 +17,7 @@ if {$::env(GPL_ROUTABILITY_DRIVEN)} {
 global_placement {*}$placement_options
 place_sram_read_registers
 
+source [file dirname [info script]]/spares.tcl
 source [file dirname [info script]]/scan_stitch.tcl
 
 # Repair and legalization

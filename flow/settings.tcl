@@ -196,3 +196,26 @@ set pixel_reset_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dl
 set global_route_adjustments {Metal1 0.5 Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set ::env(DIODE_CELL) sg13g2_antennanp
 set ::env(FILL_CELLS) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Spare cells
+# One group on each point of a grid over the standard-cell rows, where the
+# group's footprint is clear of macros, halos and blockages, and one more at the
+# centre of each unit below. Every input is tied low except those named high.
+set spare_pitch 250.0
+set spare_units {u_core.u_regfile u_core.u_spi_slave}
+set spare_group {
+    sg13g2_sdfrbpq_1 2
+    sg13g2_nand2_1   3
+    sg13g2_nor2_1    3
+    sg13g2_inv_1     2
+    sg13g2_mux2_1    2
+    sg13g2_and2_1    1
+    sg13g2_or2_1     1
+    sg13g2_xor2_1    1
+    sg13g2_a21oi_1   1
+    sg13g2_o21ai_1   1
+    sg13g2_buf_4     1
+}
+set spare_tie_high_pins {RESET_B}
+set spare_tie_fanout 8
+set spare_group_width 30.0
