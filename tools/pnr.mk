@@ -23,13 +23,13 @@ ECO_MAKE      = $(MAKE) OUT=$(ECO_OUT) -o $(ECO_OUT)/5_route.odb -o $(ECO_OUT)/s
 
 # Each stage is redone when its own scripts or the settings change
 STAGE_SCRIPTS_floorplan := setup sram_read floorplan pads macros scan_swap pdn analog_straps
-STAGE_SCRIPTS_place     := setup sram_read place scan_stitch
-STAGE_SCRIPTS_tree      := corners sram_read clock_tree
-STAGE_SCRIPTS_balance   := corners sram_read clock_balance
-STAGE_SCRIPTS_cts       := corners sram_read cts
-STAGE_SCRIPTS_shift     := corners sram_read shift_hold
-STAGE_SCRIPTS_route     := corners sram_read route row_fill
-STAGE_SCRIPTS_final     := corners sram_read finish eco
+STAGE_SCRIPTS_place     := setup sram_read place spares spare_keep scan_stitch
+STAGE_SCRIPTS_tree      := corners sram_read spare_keep clock_tree
+STAGE_SCRIPTS_balance   := corners sram_read spare_keep clock_balance
+STAGE_SCRIPTS_cts       := corners sram_read spare_keep cts
+STAGE_SCRIPTS_shift     := corners sram_read spare_keep shift_hold
+STAGE_SCRIPTS_route     := corners sram_read spare_keep route row_fill
+STAGE_SCRIPTS_final     := corners sram_read spare_keep finish eco
 # and its data: the clock leaf table that the ECO applies
 STAGE_DATA_final        := flow/clock_leaf_delays.txt
 
@@ -55,7 +55,7 @@ place: $(OUT)/3_place.odb
 $(OUT)/3_place.odb $(OUT)/3_place.def $(OUT)/3_place.v $(OUT)/scan_chains.txt &: \
         $(OUT)/2_floorplan.odb $(STAMPS)/sdc.sha $(STAMPS)/flow_place.sha
 	$(call run_stage,place,3_place)
-	@grep -hE "^(scan:|Design area|worst slack|tns|without)|GRT-9011|^Total " $(LOGS)/3_place.log
+	@grep -hE "^(spares:|scan:|Design area|worst slack|tns|without)|GRT-9011|^Total " $(LOGS)/3_place.log
 
 # The router's tree builder misses the insertion limit on this chip (runs/), so
 # openroad builds the trees and laypnr repairs on them
