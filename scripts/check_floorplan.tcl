@@ -292,6 +292,153 @@ if {[llength $ties] > 0} {
     }
 }
 
+# Spare groups
+# A grid group is named spare_COLUMN_ROW after its tile, a unit's group after
+# the unit. Every group holds the cells of the settings, and stays within twice
+# the footprint width in each direction.
+set spare_groups [dict create]
+foreach inst $cells {
+    if {[regexp {^(spare_.+)_[a-z0-9]+_[0-9]+$} [$inst getName] -> group]} {
+        dict lappend spare_groups $group $inst
+    }
+}
+set expected [dict create]
+foreach {cell count} $spare_group {
+    dict incr expected $cell $count
+}
+set spare_spread [expr {2.0 * $spare_group_width}]
+set group_kinds [dict create]
+set group_centres [dict create]
+dict for {group insts} $spare_groups {
+    set counts [dict create]
+    set xs {}
+    set ys {}
+    foreach inst $insts {
+        dict incr counts [[$inst getMaster] getName]
+        lassign [box_of $inst] x0 y0 x1 y1
+        lappend xs $x0 $x1
+        lappend ys $y0 $y1
+    }
+    dict for {cell count} $expected {
+        set found [expr {[dict exists $counts $cell] ? [dict get $counts $cell] : 0}]
+        if {$found < $count} {
+            fail "$group misses $cell: $found of $count"
+        }
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width > $spare_spread || $height > $spare_spread} {
+        fail [format "%s spreads over %.1f by %.1f um, more than %.1f um" $group $width $height $spare_spread]
+    }
+    dict set group_centres $group [list [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0}] \
+        [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0}]]
+    set kinds {}
+    foreach cell [concat [dict keys $expected] [lsort [dict keys $counts]]] {
+        if {[dict exists $counts $cell] && ![dict exists $kinds $cell]} {
+            lappend kinds $cell [dict get $counts $cell]
+        }
+    }
+    dict lappend group_kinds $kinds $group
+}
+dict for {kinds groups} $group_kinds {
+    puts "spare groups: [llength $groups] with [join [lmap {cell count} $kinds {list $count $cell}] {, }]"
+}
+
+# Regions: every grid tile whose centre lies over a row, outside the blockages
+# and the macros' halos, holds a group centred inside it, and each unit has its
+# group within unit_reach of the centre of its cells
+set unit_reach 25.0
+set obstacles {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend obstacles [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
+        [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+}
+foreach inst $macros {
+    lappend obstacles [grow [box_of $inst] $halo]
+}
+set rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
+        [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+}
+proc inside {x y box} {
+    lassign $box x0 y0 x1 y1
+    return [expr {$x0 <= $x && $x < $x1 && $y0 <= $y && $y < $y1}]
+}
+set columns [expr {max(1, round(($core_x1 - $core_x0) / $spare_pitch))}]
+set tile_rows [expr {max(1, round(($core_y1 - $core_y0) / $spare_pitch))}]
+set tile_width [expr {($core_x1 - $core_x0) / $columns}]
+set tile_height [expr {($core_y1 - $core_y0) / $tile_rows}]
+for {set tile_row 0} {$tile_row < $tile_rows} {incr tile_row} {
+    set free_tiles 0
+    set held 0
+    for {set column 0} {$column < $columns} {incr column} {
+        set tile [list [expr {$core_x0 + $column * $tile_width}] [expr {$core_y0 + $tile_row * $tile_height}] \
+            [expr {$core_x0 + ($column + 1) * $tile_width}] [expr {$core_y0 + ($tile_row + 1) * $tile_height}]]
+        set x [expr {$core_x0 + ($column + 0.5) * $tile_width}]
+        set y [expr {$core_y0 + ($tile_row + 0.5) * $tile_height}]
+        set free 0
+        foreach row $rows {
+            if {[inside $x $y $row]} {
+                set free 1
+            }
+        }
+        foreach box $obstacles {
+            if {[inside $x $y $box]} {
+                set free 0
+            }
+        }
+        set groups {}
+        dict for {group centre} $group_centres {
+            if {[regexp {^spare_[0-9]+_[0-9]+$} $group] && [inside {*}$centre $tile]} {
+                lappend groups $group
+            }
+        }
+        if {$free} {
+            incr free_tiles
+        }
+        if {[llength $groups] > 0} {
+            incr held
+        } elseif {$free} {
+            fail [format "tile %d %d, centred over free rows at (%.1f %.1f), holds no spare group" $column $tile_row $x $y]
+        }
+    }
+    puts [format "spare tile row %d (%.0f to %.0f um): %d groups in %d free tiles of %d" $tile_row \
+        [lindex $tile 1] [lindex $tile 3] $held $free_tiles $columns]
+}
+foreach unit $spare_units {
+    set group spare_[regsub {^u_} [lindex [split $unit .] end] {}]
+    set sum_x 0.0
+    set sum_y 0.0
+    set unit_cells 0
+    foreach inst $cells {
+        if {[string match ${unit}\[./\]* [$inst getName]]} {
+            lassign [box_of $inst] x0 y0 x1 y1
+            set sum_x [expr {$sum_x + ($x0 + $x1) / 2.0}]
+            set sum_y [expr {$sum_y + ($y0 + $y1) / 2.0}]
+            incr unit_cells
+        }
+    }
+    if {$unit_cells == 0} {
+        fail "no cell of $unit"
+        continue
+    }
+    set unit_x [expr {$sum_x / $unit_cells}]
+    set unit_y [expr {$sum_y / $unit_cells}]
+    if {![dict exists $group_centres $group]} {
+        fail [format "%s, centred at (%.1f %.1f), has no spare group %s" $unit $unit_x $unit_y $group]
+        continue
+    }
+    lassign [dict get $group_centres $group] x y
+    set distance [expr {hypot($x - $unit_x, $y - $unit_y)}]
+    puts [format "spare unit %s: %s %.1f um from the centre of its %d cells" $unit $group $distance $unit_cells]
+    if {$distance > $unit_reach} {
+        fail [format "%s lies %.1f um from the centre of %s, more than %.0f um" $group $distance $unit $unit_reach]
+    }
+}
+
 if {$failures > 0} {
     puts "floorplan check: $failures failures"
     exit 1
