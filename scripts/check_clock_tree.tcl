@@ -260,6 +260,59 @@ if {$sram_macros == 0} {
     fail "no SRAM macro found"
 }
 
+# Spare flops: each takes a leaf of the ungated clk tree, never a clock gate or
+# one of its copies, and the leaf keeps its clock slew within the limit at slow
+# with the spare flops on it
+set spare_slew_limit 0.150
+set spare_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]] || ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        continue
+    }
+    incr spare_flops
+    set name [$inst getName]
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        fail "spare flop $name has no clock"
+        continue
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq {}} {
+        fail "spare flop $name: [$net getName] has no driver"
+        continue
+    }
+    set leaf [$driver getInst]
+    set leaf_cell [[$leaf getMaster] getName]
+    set slew 0.0
+    foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+        foreach property {slew_max_rise slew_max_fall} {
+            set value [get_property $pin $property]
+            if {$value eq ""} {
+                fail "[get_full_name $pin] has no $property"
+            } elseif {$value > $slew} {
+                set slew $value
+            }
+        }
+    }
+    puts [format "clock spare %-26s leaf %s (%s), net %s, %d loads, slew %.1f ps" $name [$leaf getName] $leaf_cell \
+        [$net getName] [expr {[llength [$net getITerms]] - 1}] [expr {$slew * 1000.0}]]
+    if {[string match sg13g2_*lgcp_* $leaf_cell]} {
+        fail "spare flop $name takes its clock from the clock gate [$leaf getName] ($leaf_cell)"
+    }
+    if {$slew > $spare_slew_limit} {
+        fail [format "spare flop %s: leaf %s has a clock slew of %.1f ps, over %.0f ps" $name [$net getName] \
+            [expr {$slew * 1000.0}] [expr {$spare_slew_limit * 1000.0}]]
+    }
+}
+if {$spare_flops == 0} {
+    fail "no spare flop found"
+}
+
 if {$failures > 0} {
     puts "clock tree check: $failures failures"
     exit 1
