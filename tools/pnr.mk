@@ -131,10 +131,14 @@ $(OUT)/6_final.gds: $(OUT)/6_final.def flow/stream_gds.py flow/fill.drc $(GDS_LE
 check_floorplan: $(OUT)/3_place.def $(OUT)/scan_chains.txt
 	CHECK_STAGE=placed CHECK_DEF=$(OUT)/3_place.def SCAN_CHAINS=$(OUT)/scan_chains.txt VIEW_DIR=views \
 	    openroad -exit -no_init scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
-	    status=$$?; grep -E "^(FAIL|note|utilization|sram supply|scan chains|floorplan check)" $(LOGS)/check_floorplan.log; exit $$status
+	    status=$$?; grep -E "^(FAIL|note|utilization|sram supply|scan chains|spare|floorplan check)" $(LOGS)/check_floorplan.log; exit $$status
 
-# The check must reject a layout with one SRAM turned by 90 degrees
-check_floorplan_selftest: $(OUT)/3_place.def
+# The check must reject a layout with one SRAM turned by 90 degrees, and one
+# whose spare groups miss a cell, a tile, a unit and their footprint
+SPARE_FAILURES := "misses sg13g2_nand2_1" "holds no spare group" "has no spare group spare_spi_slave" \
+                  "spare_regfile spreads" "spare_regfile lies"
+
+check_floorplan_selftest: $(OUT)/3_place.def $(OUT)/scan_chains.txt
 	@mkdir -p $(OUT)/selftest
 	tests/cases/rotated_macro.sh $(OUT)/3_place.def $(OUT)/selftest/rotated_macro.def
 	@if CHECK_DEF=$(OUT)/selftest/rotated_macro.def VIEW_DIR=views \
@@ -142,6 +146,16 @@ check_floorplan_selftest: $(OUT)/3_place.def
 	    echo "floorplan check passed a rotated macro"; exit 1; \
 	fi
 	@grep -E "^FAIL" $(LOGS)/check_floorplan_selftest.log | head -n 5
+	tests/cases/spare_gaps.sh $(OUT)/3_place.def $(OUT)/selftest/spare_gaps.def
+	@if CHECK_STAGE=placed CHECK_DEF=$(OUT)/selftest/spare_gaps.def SCAN_CHAINS=$(OUT)/scan_chains.txt VIEW_DIR=views \
+	    openroad -exit -no_init scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_spare_selftest.log 2>&1; then \
+	    echo "floorplan check passed broken spare groups"; exit 1; \
+	fi
+	@for failure in $(SPARE_FAILURES); do \
+	    grep -q "^FAIL: .*$$failure" $(LOGS)/check_floorplan_spare_selftest.log || \
+	        { echo "floorplan check did not fail on: $$failure"; exit 1; }; \
+	done
+	@grep -E "^FAIL" $(LOGS)/check_floorplan_spare_selftest.log
 
 layout_picture: doc/layout.png
 
@@ -241,7 +255,7 @@ layout_checks: check_final_floorplan check_clock_tree check_monitor_zone check_a
 check_final_floorplan: $(OUT)/6_final.def $(OUT)/scan_chains.txt
 	CHECK_DEF=$(OUT)/6_final.def SCAN_CHAINS=$(OUT)/scan_chains.txt VIEW_DIR=views \
 	    openroad -exit -no_init scripts/check_floorplan.tcl > $(LOGS)/check_final_floorplan.log 2>&1; \
-	    status=$$?; grep -E "^(FAIL|note|utilization|sram supply|scan chains|floorplan check)" $(LOGS)/check_final_floorplan.log; exit $$status
+	    status=$$?; grep -E "^(FAIL|note|utilization|sram supply|scan chains|spare|floorplan check)" $(LOGS)/check_final_floorplan.log; exit $$status
 
 # On the sign-off run's extracted wires at slow
 check_clock_tree: $(OUT)/6_final.def
@@ -274,6 +288,19 @@ layout_checks_selftest: $(OUT)/6_final.def
 	@grep -q "^FAIL: .*SRAM clock lead" $(LOGS)/check_clock_tree_sram_selftest.log || \
 	    { echo "clock tree check failed late SRAM clocks without naming a lead"; tail -n 5 $(LOGS)/check_clock_tree_sram_selftest.log; exit 1; }
 	@grep "^FAIL: .*SRAM clock lead" $(LOGS)/check_clock_tree_sram_selftest.log | head -n 3
+	tests/cases/spare_on_gate.sh $(OUT)/6_final.def $(OUT)/selftest/spare_on_gate.def
+	@if CHECK_DEF=$(OUT)/selftest/spare_on_gate.def SDC_FILE=constraints/func.sdc VIEW_DIR=views \
+	    openroad -exit -no_init scripts/check_clock_tree.tcl > $(LOGS)/check_clock_tree_spare_gate_selftest.log 2>&1; then \
+	    echo "clock tree check passed a spare flop on a clock gate copy"; exit 1; fi
+	@grep -q "^FAIL: spare flop .* takes its clock from the clock gate" $(LOGS)/check_clock_tree_spare_gate_selftest.log || \
+	    { echo "clock tree check did not name the spare flop on a clock gate copy"; tail -n 5 $(LOGS)/check_clock_tree_spare_gate_selftest.log; exit 1; }
+	@grep "^FAIL: spare flop" $(LOGS)/check_clock_tree_spare_gate_selftest.log | head -n 3
+	@if CHECK_DEF=$(OUT)/6_final.def SDC_FILE=tests/cases/heavy_spare_leaves.sdc VIEW_DIR=views \
+	    openroad -exit -no_init scripts/check_clock_tree.tcl > $(LOGS)/check_clock_tree_spare_slew_selftest.log 2>&1; then \
+	    echo "clock tree check passed slow spare leaves"; exit 1; fi
+	@grep -q "^FAIL: spare flop .* clock slew" $(LOGS)/check_clock_tree_spare_slew_selftest.log || \
+	    { echo "clock tree check did not fail the slow spare leaves"; tail -n 5 $(LOGS)/check_clock_tree_spare_slew_selftest.log; exit 1; }
+	@grep "^FAIL: spare flop .* clock slew" $(LOGS)/check_clock_tree_spare_slew_selftest.log | head -n 3
 	tests/cases/analog_drop.sh $(SIGNOFF_RUN)/ir $(OUT)/selftest/analog_drop
 	@if scripts/check_analog_supply.py $(OUT)/selftest/analog_drop $(ORFS_IHP)/lef/sg13g2_tech.lef $(OUT)/6_final.def \
 	    > $(LOGS)/check_analog_supply_selftest.log 2>&1; then echo "analog supply check passed a 30 mV drop"; exit 1; fi
