@@ -289,7 +289,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     set leaf [$driver getInst]
     set leaf_cell [[$leaf getMaster] getName]
     set slew 0.0
-    foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/CLK]] -filter "direction == input"] {
         foreach property {slew_max_rise slew_max_fall} {
             set value [get_property $pin $property]
             if {$value eq ""} {
