@@ -24,3 +24,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 017-frozen-rebuild,2026-12-23,100a5f5,final,,,,,,1030360,"release 1.2 rebuilt from a clean checkout of its commit: synthesis netlist, final DEF, final netlist and chain list equal byte for byte; GDS equal by XOR of every layer (0 differing shapes)"
 018-eco-layout,2026-12-23,89966f2,eco,,,,0,0,1030490,"release 1.3 ECO on the frozen database: first layout 23 nets changed (4 neighbours moved by the router); final 7 cells, 0 moved, 20 nets routed again after keeping the wires of nets that only gain a pin, room under no Metal1/Metal2 wire, the write data behind its hold delay and the register in scan chain 2; --only slack at 7.5 ns +0.032 / +0.009 ns"
 019-eco-signoff,2026-12-23,89966f2,signoff,0.032,0,0.009,0,92699,1030490,"whole sign-off of the ECO layout from a clean clone with --record: 120 MHz SIGNOFF OPEN 27 passed (mutants, extra rules GFil.j and Slt.c.TM2, power goal), 133 MHz SIGNOFF OPEN 26 passed (the locked monitor test at 7.5 ns and the runs that stop on it); frozen passes; power 110.47 and 115.19 mW with line buffer accesses counted; views of both grades miss nothing"
+020-spare-cells,2026-12-23,34c1ee4,4_cts,-1.32,-15.11,,0,,2555504,"spare cells in the place stage: 47 groups (45 on a 245.5 x 255.6 um grid, one each at the register file and the SPI slave), 1,128 cells, 15,350 um2; chains 1,018 to 1,019 flops, 14 lockup latches as without spares; 94 spare flops on 48 ungated clk leaves, slew at most 98.9 ps at slow on estimated wires at 4_cts; structure, equiv and rtl pass on 3_place with no listed case; wns, tns and area at 3_place"
