@@ -685,6 +685,78 @@ out at the east pads. On the north side the clock pad and its neighbours
 interrupt pads at the east end over the east column, so the clock and SPI enter
 where there are no macros.
 
+Spare cells
+-----------
+
+The layout carries groups of spare cells so that a later release can change the
+logic in metal alone. Every group holds the same 24 cells, in the smallest size
+that the kit has:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - D low, RESET_B high, SCE on scan_en, SCD and Q in a scan chain, CLK on clk
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 3 each
+     - low
+   * - ``sg13g2_inv_1``, ``sg13g2_mux2_1``
+     - 2 each
+     - low
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_xor2_1``,
+       ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_buf_4``
+     - 1 each
+     - low
+   * - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - 1 and 5
+     - none; at most eight pins on each tie net, the kit's fanout limit
+
+Gate outputs are left open. The place stage lays a group out in three rows
+and fixes it there, so legalization and the later stages never pull it apart.
+Names start with ``spare_``: a group is named after its tile (``spare_3_2`` is
+column 3 from the west, tile row 2 from the south) or its unit, a cell adds its
+kind and an index (``spare_3_2_nand2_1``), a tie net is ``spare_3_2_low_0`` or
+``spare_3_2_high_0`` and a flop's output net ends in ``_q``. A later ``[frozen]`` exception or listed case can then name them all as
+``spare_*``.
+
+The core is cut into 10 x 8 tiles of 245.5 x 255.6 um, the division nearest a
+250 um pitch. A tile whose centre lies over standard-cell rows, clear of the
+macros, their halos and the monitor keep-out, takes a group at the free place
+nearest that centre. Two more groups stand at the centre of the register file's
+and the SPI slave's cells after global placement, where the release 1.3 change
+fell. In run 020 this gave 47 groups and 1,128 cells of 15,350 um2 (0.3% of
+the core), each group 29.3 x 11.3 um: 45 tiles of the 80, three to ten in each
+tile row, with the two unit groups 1.7 and 1.5 um from their units' centres.
+
+The spare flops take clk ahead of the tree, as the ungated registers do, so the
+tree builder puts them on a leaf buffer of the ungated clk tree and never behind
+a clock gate, whose copy would clock them only under another unit's enable. In
+run 020 the 94 flops sit on 48 such leaves, with a clock slew of at most 98.9 ps
+at slow on estimated wires against the 150 ps limit. They join the scan chains
+like any other rising-edge flop on clk, so the chip stays full scan and no
+lockup latch is added (14 in run 020, as without spares). The sign-off's
+structure, equiv and rtl checks pass with the spares in and need no listed
+case, since the open outputs have no net.
+
+The gates, the tie cells and the tie nets are don't-touch in every stage, so repair neither
+removes, resizes nor buffers them. The flops are not, because repair moves their
+scan enable pins onto the scan_en buffers, the tree stages move their clock pins
+and hold repair buffers their scan links, and the database refuses each of these
+on a kept cell.
+
+A metal-only change takes the group nearest the logic it changes. For a gate,
+cut its inputs from the tie net, connect them and its output to the logic, and
+reroute the nets touched. For a flop, cut D from its tie (and RESET_B, if the new
+register needs the chip reset) and connect D and Q. Its clock and scan enable
+stay as they are, so the clock tree and the chains are unchanged. The ECO
+script must clear the don't-touch of the cells it uses first. The floorplan
+check counts the groups by tile row and unit with their cells, and the clock
+tree check lists every spare flop's leaf with its slew.
+
 Power
 -----
 
