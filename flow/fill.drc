@@ -155,7 +155,7 @@ plate = fill_pattern("TopMetal2Fill").shape(134, 22, box(0.0, 0.0, 5.0, 10.0))
 
 # Activ and GatPoly
 # Only where no cell stands (the pad ring's gaps, the band between ring and core, the
-# macro halos and channels without rows) and never near the monitor. Patterns and
+# macro halos and channels without rows) and never near the monitor. Shapes and
 # keep-outs are the kit's: AFil.c, c1, d, e, i and GFil.c, d, e, f, the larger where
 # both name a layer, and 4.9 um from the seal ring as Seal.b asks of drawn Activ.
 # Only the drawn shapes near the open area are sized, since the cells hold millions.
@@ -165,10 +165,16 @@ drawn = [[1, 0], [5, 0], [6, 0], [14, 0], [7, 21], [28, 0]].map { |number, datat
 wells = [[31, 0], [32, 0], [26, 0]].map { |number, datatype| input(number, datatype).interacting(near) }
 feol = open_area - drawn.inject(:|).sized(1.1) - wells.inject(:|).sized(1.1) -
        input(46, 21).interacting(near).sized(1.5) - input(1, 23) - input(5, 23)
-activ_square = fill_pattern("ActivFill").shape(1, 22, box(0.0, 0.0, 3.4, 3.4))
-feol.fill(activ_square, hstep(5.0, 2.5), vstep(0.0, 5.0), origin(0.0, 0.0))
-poly_bar = fill_pattern("GatPolyFill").shape(5, 22, box(0.0, 0.0, 5.0, 1.4))
-feol.fill(poly_bar, hstep(10.0, 0.0), vstep(5.0, 2.5), origin(0.0, 0.0))
+# Both layers share one lattice. Each 3.4 um Activ square carries a 5.0 x 1.4 um
+# GatPoly bar across its middle, 0.8 um past either side against the 0.18 um of
+# GFil.j, and a square without room for its bar is drawn alone. Footprints are
+# given, since the default one is a whole lattice step wide.
+crossed_square = fill_pattern("ActivGatPolyFill").shape(1, 22, box(0.0, 0.0, 3.4, 3.4))
+                                                 .shape(5, 22, box(-0.8, 1.0, 4.2, 2.4))
+                                                 .origin(-0.8, 0.0).dim(5.0, 3.4)
+left = feol.fill_with_left(crossed_square, hstep(5.0, 2.5), vstep(0.0, 5.0), origin(-0.8, 0.0))
+activ_square = fill_pattern("ActivFill").shape(1, 22, box(0.0, 0.0, 3.4, 3.4)).dim(3.4, 3.4)
+left.fill(activ_square, hstep(5.0, 2.5), vstep(0.0, 5.0), origin(0.0, 0.0))
 
 # Tiles place the fill cells along their borders twice. One of each is kept, in rows.
 fill_cells = layout.each_cell.map(&:cell_index) - existing_cells
