@@ -104,7 +104,7 @@ proc via_array {net cut_layer x0 y0 x1 y1} {
 
 # North and south pads
 # pdngen joins only the west and east pads to the ring. On the other two sides
-# every pad's VDD rail gets a TopMetal2 strap onto the outer ring, dropped onto
+# every pad's VDD rail gets TopMetal2 straps onto the outer ring, dropped onto
 # the rail through TopVia2, and its VSS rail a TopMetal1 strap across the VDD
 # ring onto the inner one, in pieces that keep clear of the core's VDD straps.
 set vdd [$block findNet VDD]
@@ -228,14 +228,26 @@ foreach side {south north} {
             set y0 [lindex $top_pin 1]
             set y1 [lindex $top_pin 3]
         }
-        if {$side eq "south"} {
-            strap $vdd TopMetal2 $x0 $y0 $x1 $vdd_y1
-        } else {
-            strap $vdd TopMetal2 $x0 $vdd_y0 $x1 $y1
-        }
         if {$top_pin eq {}} {
             strap $vdd TopMetal1 $x0 $y0 $x1 $y1
-            via_array $vdd TopVia2 $x0 $y0 $x1 $y1
+        }
+
+        # TopMetal2 wider than 30 um needs slits (Slt.c.TM2), so the span is drawn
+        # as straps of at most 30 um. The 5 um gap is the spacing of wide lines (TM2.bR).
+        set strap_gap 5.0
+        set strap_count [expr {int(ceil(($x1 - $x0 + $strap_gap) / (30.0 + $strap_gap)))}]
+        set strap_width [expr {($x1 - $x0 - ($strap_count - 1) * $strap_gap) / $strap_count}]
+        for {set index 0} {$index < $strap_count} {incr index} {
+            set strap_x0 [expr {$x0 + $index * ($strap_width + $strap_gap)}]
+            set strap_x1 [expr {$strap_x0 + $strap_width}]
+            if {$side eq "south"} {
+                strap $vdd TopMetal2 $strap_x0 $y0 $strap_x1 $vdd_y1
+            } else {
+                strap $vdd TopMetal2 $strap_x0 $vdd_y0 $strap_x1 $y1
+            }
+            if {$top_pin eq {}} {
+                via_array $vdd TopVia2 $strap_x0 $y0 $strap_x1 $y1
+            }
         }
 
         lassign [nearest_shape $inst vss TopMetal1 $side] x0 y0 x1 y1
