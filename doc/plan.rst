@@ -694,12 +694,69 @@ over each SRAM's Metal4 supply bars. Signals stay on Metal1 to Metal5. The grid
 stops short of the monitor's keep-out. The estimate is 120 mW, about 60 of it
 in SRAM reads, and the static drop is held to 30 mV on each core rail.
 
+The west and east pads join the core ring directly. On the north and south
+sides every pad's VDD rail reaches the outer ring through two TopMetal2 straps
+of 27.5 um with a 5 um gap. A VDD pad's straps start on its own TopMetal2
+plate, and those of every other pad drop onto its TopMetal1 rail through a
+14 x 8 TopVia2 array under each strap. The VSS rail crosses the VDD ring on
+TopMetal1 to the inner ring. A single 60 um strap would need slits, since TopMetal2 wider
+than 30 um must have them (Slt.c.TM2). The split costs little, as the figures
+for one connection show (TopMetal2 at 0.0145 ohm/sq, 2.2 ohm a TopVia2 cut):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Connection
+     - One 60 um strap
+     - Two 27.5 um straps
+   * - VDD pad, 35 um of TopMetal2
+     - 8.5 mohm
+     - 9.2 mohm
+   * - Other pads, 42 um of TopMetal2 and the cuts
+     - 19.4 mohm (240 cuts)
+     - 21.0 mohm (224 cuts)
+
+Each of the four VDD pads on these sides carries about a sixth of the core's
+100 mA, which adds 0.01 mV across its connection. Even the whole 100 mA through
+one connection with cuts would add only 0.16 mV. The static drop analysis feeds
+the grid where each pad's connection meets the ring, so its figures leave the
+connections out.
+
 The monitor's AVDD and AVSS stay off the core grid. They are sized by
 resistance: 24 mV at 3 mA allows 8 ohm for both rails, so each rail gets at
 most about 3 ohm, with at least 60 cuts on each of Via2 to Via4 and 10 on
 TopVia1 at each pad, and straps of at least 10 um on TopMetal1 and TopMetal2
 around the monitor's flanks to its north pins, which its abstract puts on
 TopMetal1. The analog pads join through their pad pin, never through padres.
+
+Fill
+----
+
+Front-end fill (Activ and GatPoly) goes only where no cell stands: the gaps of
+the pad ring, the band between ring and core, and the macro halos and channels.
+Both layers share one lattice, a 5 um grid in which every other column is
+shifted up by 2.5 um. Each 3.4 um Activ square carries a 5.0 x 1.4 um GatPoly
+bar across its middle, which passes the square by 0.8 um on either side against
+the 0.18 um of GFil.j, and a square without room for its bar is drawn alone. A
+bar therefore never ends on or inside a square. The fill script prints each
+layer's density before and after fill, globally and in the 800 um windows of
+the kit's density rules. On the release 1.3 layout it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Global
+     - Lowest window
+     - Rule
+   * - Activ
+     - 41.75%
+     - 37.74%
+     - 35 to 55% global, 25 to 65% a window
+   * - GatPoly
+     - 18.81%
+     -
+     - at least 15% global
 
 Latency and throughput
 ----------------------
