@@ -159,7 +159,7 @@ set shared_margin 0.05
 set early_clock_pins {
     {u_core.u_regfile.irq$_DFF_PP0_/CLK} 1.0
     u_core.u_clock_reset.u_spi_clk_mux.u_cell/A1 1.6
-    {u_core.u_clock_reset.res_phase_q$_DFF_NP0_/CLK} 0.7
+    {u_core.u_clock_reset.res_phase_q$_DFF_NP0_/CLK} 1.0
     {u_core.u_clock_reset.mon_div*/CLK} 1.6
     u_core.u_clock_reset.u_mon_clk_mux.u_cell/A1 1.0
     u_core.u_clock_reset.u_res_phase_mux.u_cell/A1 0.8
@@ -175,8 +175,9 @@ set balance_cells_by_delay {sg13g2_dlygate4sd3_1 0.75 sg13g2_dlygate4sd2_1 0.45 
 # at most the period after uncertainty less the longest SRAM input path at a lead
 # of zero (5.73 ns, the map store's enable, its 0.97 ns setup included) and a
 # margin of 0.35 ns. The balance hangs each macro early by the balance tolerance
-# and then delays it to the lead.
-set sram_clock_lead 0.6
+# and then delays it to the lead. With the read registers no longer balanced up
+# to the target, a lead of 0.6 on estimates read 0.117 to 0.571 ns extracted.
+set sram_clock_lead 0.8
 set sram_lead_min 0.2
 set sram_lead_max 1.2
 # Delay cells in the pixel capture clock move its falling edge to the middle of the
