@@ -23,16 +23,19 @@ global_route -start_incremental
 # Pixel reset synchronizer, removal in shift
 # In shift the synchronizer's flops take clk through the pixel clock mux, about
 # 3.1 ns after the pad at slow, and rst_n reached their reset pins 0.72 ns too
-# early for removal (sign-off, shift, slow). Each delay cell ahead of both reset
-# pins adds about 0.6 ns at slow and 0.3 ns at fast; the count is in the settings.
+# early for removal in release 1.0 (sign-off, shift, slow). Each delay cell ahead
+# of both reset pins adds about 0.6 ns at slow and 0.3 ns at fast; the count is in
+# the settings, and none is needed once hold repair in shift covers the pins.
 set reset_pins [get_pins {u_core.u_clock_reset.u_pix_rst_sync.stage*/RESET_B}]
 if {[llength $reset_pins] != 2} {
     error "eco: the pixel reset synchronizer has [llength $reset_pins] reset pins, not 2"
 }
 # Hold repair may have given each pin a buffer of its own; each net then gets its own chain
 set reset_groups [dict create]
-foreach pin $reset_pins {
-    dict lappend reset_groups [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+if {[llength $pixel_reset_delay_cells] > 0} {
+    foreach pin $reset_pins {
+        dict lappend reset_groups [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+    }
 }
 set group_index 0
 dict for {net_name pins} $reset_groups {
@@ -48,6 +51,24 @@ dict for {net_name pins} $reset_groups {
     incr group_index
 }
 puts "eco: [llength $pixel_reset_delay_cells] delay cells ahead of u_pix_rst_sync's reset pins, on [dict size $reset_groups] nets"
+
+# Hold at fast
+# Pins that the sign-off's extraction finds short of hold after the flow's own
+# repair each get a delay cell ahead of them, as pin and cell in the settings
+foreach {pin_name cell} $hold_delay_pins {
+    set pin [get_pins $pin_name]
+    if {[llength $pin] != 1} {
+        error "eco: no pin $pin_name"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lappend touched [$iterm getNet]
+    lassign [[$iterm getInst] getLocation] x y
+    insert_buffer -buffer_cell $cell -load_pins $pin \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 3.78}]] \
+        -buffer_name hold_delay -net_name hold_delayed
+    lappend touched [$iterm getNet]
+    puts "eco: $cell ahead of $pin_name"
+}
 
 # Setup at slow
 # Cells of the routed layout resized where the sign-off's timing misses, as
@@ -130,7 +151,8 @@ set decaps_removed 0
 # only as far as the nearest taken-out decap
 set widened {}
 foreach inst [$block getInsts] {
-    if {[string match pixel_reset_delay_* [$inst getName]] || [$inst getName] in [dict keys $setup_resizes]} {
+    if {[string match pixel_reset_delay_* [$inst getName]] || [string match hold_delay* [$inst getName]]
+        || [$inst getName] in [dict keys $setup_resizes]} {
         lappend widened $inst
     }
 }
@@ -217,7 +239,8 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED"} {
         continue
     }
-    if {[dict exists $free_cells [$inst getName]] || [string match pixel_reset_delay_* [$inst getName]]} {
+    if {[dict exists $free_cells [$inst getName]] || [string match pixel_reset_delay_* [$inst getName]]
+        || [string match hold_delay* [$inst getName]]} {
         dict set free_places $inst [$inst getLocation]
     } else {
         $inst setPlacementStatus LOCKED

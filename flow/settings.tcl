@@ -126,7 +126,7 @@ set ::env(GPL_ROUTABILITY_DRIVEN) 1
 # macros, whose clusters it would otherwise let span 1.5 mm), and picks the
 # leaf buffer whose limit, derated, covers a cluster's load. Its default derate
 # of 0.01 picked buf_16 and added dummy loads (16 mW in release 1.0's leaves);
-# at 1.0 most leaves take buf_2, 1.9 mW less than buf_4 at 0.6 (runs/020).
+# at 1.0 most leaves take buf_2, 1.9 mW less than buf_4 at 0.6 (runs/021).
 set ::env(CTS_CLUSTER_SIZE) 8
 set ::env(CTS_CLUSTER_DIAMETER) 60
 set ::env(CTS_BUF_DISTANCE) 600
@@ -195,8 +195,16 @@ set shift_hold_margin 0.12
 # the func bound of one core period on rst_n into pix_clk. With four of the
 # longest the layout built at 7.5 ns read func -0.532 ns and shift hold +1.494 ns
 # (slow) and +0.537 ns (fast) in the sign-off; each such cell is about 0.59 ns at
-# slow and 0.24 ns at fast, the shortest about 0.35 and 0.15.
-set pixel_reset_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1}
+# slow and 0.24 ns at fast, the shortest about 0.35 and 0.15. Since release 1.4
+# hold repair in shift puts three or four such cells on each pin itself: with
+# three more the func bound read -0.488 ns, and without them removal in shift
+# has about +1.05 and +0.53 ns at slow and +0.41 and +0.19 ns at fast (runs/021).
+set pixel_reset_delay_cells {}
+# Hold at fast, from the sign-off on the first full layout of release 1.4:
+# spi_cs_n into its synchronizer, 2 ps short in shift
+set hold_delay_pins {
+    {u_core.u_clock_reset.u_spi_cs_sync.stage1$_DFF_PP0_/D} sg13g2_dlygate4sd1_1
+}
 
 # Routing
 set global_route_adjustments {Metal1 0.5 Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
