@@ -536,7 +536,8 @@ active edge: the rising edge at rising-edge registers, and the falling edge at
 the falling-edge registers, which are the res_phase_clk sampler on clk, the
 pixel capture flops on pix_clk and the monitor interface (the monitor_ctl
 registers on the falling edge of mon_clk). The arrivals of the registers of
-clk, and of those of pix_clk, spread by at most 0.5 ns. Two groups stand on a
+clk spread by at most 1.0 ns (Power plan gives the bound), and those of
+pix_clk by at most 0.5 ns. Two groups stand on a
 deliberate offset and are counted apart: the pixel capture cluster, whose
 delay centres the pixel window (see the pixel port budget above), and the SRAM
 clock pins, each of which leads its own read registers by 0.2 to 1.2 ns for
@@ -566,20 +567,21 @@ judged against the power breakdown of release 1.0):
    copies, at a fanout of 8, with buffers every 600 um at most. It takes the
    gate copies for macros, whose clusters it lets span 1.5 mm; they are
    clustered as registers are, eight within 60 um. Its leaf buffer is the
-   smallest whose load limit, derated by 0.6, covers a cluster
-   (``sg13g2_buf_4``), with ``sg13g2_buf_8`` inside the tree and no dummy
+   smallest whose load limit, derated by 1.0, covers a cluster (mostly
+   ``sg13g2_buf_2``), with ``sg13g2_buf_8`` inside the tree and no dummy
    loads. Release 1.0's leaves were all ``sg13g2_buf_16`` with dummy loads,
    about 18 mW at the workload.
 #. Leaves are balanced to a target, the 98th percentile of the leaf arrivals
-   at slow. Where every leaf under a tree net arrives early by the tolerance
-   (0.2 ns) or more, the delay that the least early of them needs, less
-   0.05 ns, goes once ahead of that net's driver, at the highest such net.
-   Then an early leaf gets delay cells ahead of its registers, sized from its
-   deficit and trimmed in later passes. A late leaf is pulled in: the cell
+   at slow. A leaf of clk may arrive up to 0.6 ns ahead of it (the window;
+   pix_clk keeps a tolerance of 0.2 ns). Where every leaf under a tree net
+   arrives earlier than that, the delay that brings the least early of them
+   inside, less 0.05 ns, goes once ahead of that net's driver, at the highest
+   such net. Then an early leaf gets delay cells ahead of its registers, sized
+   from its deficit and trimmed in later passes. A late leaf is pulled in: the cell
    where its branch leaves the ungated tree hangs on an earlier tree net. The
    SRAM clock pins hang on the tree through buffers of their own, early by the
-   balance tolerance, and are then delayed to 0.6 ns ahead of the earliest of
-   their own read registers.
+   balance tolerance, and are then delayed to 0.8 ns ahead of the earliest of
+   their own read registers on estimates.
 
 The monitor interface is on a divided clock: the mon_clk divider's
 clock-to-output, the test clock mux and mon_clk's own tree add about 2.1 ns
@@ -587,35 +589,14 @@ after the divider's clock, so the divider's flops hang early on the tree. On the
 routed layout its falling edge reaches the interface registers 2.89 ns after the
 pad at slow (run 010).
 
-The balance works from placement estimates. On the extracted wires of the
-routed layout the clk registers spread by 0.511 ns with release 1.1's trees,
-against 0.39 ns on the estimates (0.65 ns against 0.42 ns with release 1.0's,
-run 010): extraction moves the leaves unevenly. The last step is therefore an
-ECO on the routed database, from the sign-off's extracted arrivals of that
-layout. ``scripts/clock_leaf_eco.tcl`` delays each leaf whose earliest
-register is more than 0.45 ns ahead of the latest register, choosing one leaf
-at a time on the extracted wires among a chain of buffers or delay cells ahead
-of the leaf's driver and, where the driver is a buffer, a smaller driver with or
-without such a chain. Of the edits that bring a leaf into the window it takes
-the one that adds the least area, so long as the leaf's clock slew stays within
-the worst slew already on clk's registers and its hold slack does not fall
-under 0.03 ns at slow or fast. It writes ``flow/clock_leaf_delays.txt``: for
-release 1.1, 52 leaves, 8 of them by a smaller driver, and 50 cells ahead of
-drivers (release 1.0 needed 286 leaves, 61 smaller drivers and 305 cells). The
-final stage's ECO (``flow/eco.tcl``) applies it: each new cell takes the room
-of the decaps nearest its driver, and only the ECO's cells move. On the
-sign-off's extraction of the release 1.1 layout the clk registers arrive 1.909
-to 2.359 ns after the pad, a spread of 0.451 ns, and utilization is 53.0%
-(run 014). The table belongs to the layout that it was read from: a change of
-the flow ahead of the final stage calls for the generator to be run again on
-the new routed layout and its sign-off SPEF.
-
-The spread budget of 0.5 ns is kept: no derivation from the timing paths has
-been made. Run 007's trees spread 1.7 ns (the project's clock tree check of
-the time failed them) while the sign-off's timing passed, with a clock network
-of 20.5 mW against release 1.1's 24.6 mW; a budget derived from setup and hold with OCV on the uncommon path,
-and from the hold buffers that a wider spread costs, may allow fewer gate
-copies and balance cells.
+The balance works from placement estimates, and extraction moves the leaves
+unevenly. Releases 1.1 to 1.3 kept a spread of 0.5 ns, which the tree alone
+missed on extracted wires, so the final stage applied a table of leaf edits
+(``flow/clock_leaf_delays.txt``, written by ``scripts/clock_leaf_eco.tcl`` from
+the routed layout and its sign-off SPEF; 52 leaves in release 1.1, runs/014).
+The 0.6 ns window on estimates stays inside the 1.0 ns bound on extracted wires,
+so the table is empty since release 1.4 and the generator is kept for a tree
+that needs it again.
 
 Floorplan
 ---------
@@ -829,6 +810,115 @@ the kit's density rules. On the release 1.3 layout it gives:
      - 18.81%
      -
      - at least 15% global
+
+Power plan
+----------
+
+The budget is 105 mW at the 120 MHz workload, as the sign-off counts it: the
+line buffer SRAMs' clock-pin power is added back per macro
+(``power.macro_mw``, from ``scripts/sram_clock_power.py``), the spare cells are
+in, and the analog pads' open padres pins count the 32.7 mW that the kit's pin
+gives them. Release 1.3 read 110.47 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.3 (mW)
+   * - clock gates
+     - 4.7
+   * - clock tree
+     - 13.6
+   * - clock balance
+     - 7.4
+   * - clock leaf ECO
+     - 0.4
+   * - register clock pins
+     - 14.0
+   * - SRAMs
+     - 22.2
+   * - pads
+     - 37.1
+   * - data logic
+     - 7.4
+   * - leakage
+     - 3.7
+
+So 5.6 mW must go, with about 0.15 mW more for the spare flops' clock pins.
+With every other row as it is, the balance cells, the leaf ECO cells and any
+new hold buffers may spend 2.15 mW together, against 7.8 mW. Each lever was
+measured at the tree stage of the new base's placement before its tree was
+rebuilt (runs/021): the breakdown script on the balanced tree's DEF, with wires
+estimated from placement and release 1.3's workload activity. The SRAM row
+there leaves out the line buffer correction of 6.2 mW, which no lever changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - At the tree stage (mW)
+     - Change
+   * - release 1.3's tree scripts, 2,189 balance cells
+     - 105.89
+     -
+   * - clock gate copies of up to eight (1,791 against 1,854)
+     - 105.13
+     - -0.76
+   * - leaf buffers at a derate of 1.0, mostly ``sg13g2_buf_2``
+     - 103.99
+     - -1.90
+   * - clk leaves balanced to a window of 0.6 ns (58 balance cells)
+     - 99.53
+     - -6.36
+   * - the same at 0.8 ns (33 cells)
+     - 99.34
+     - -6.55
+   * - window of 0.6 ns and ``sg13g2_buf_2`` leaves (chosen)
+     - 97.76
+     - -8.13
+   * - the same with copies of eight
+     - 97.79
+     - -8.10
+
+The SRAM accesses give nothing: every camera pixel reads the four line buffer
+lanes once and writes one, the bench's SRAM probes hold every macro's reads
+to the counts that the workload needs and fail any access while idle, and a
+macro whose enable is low draws no clock-pin power in its Liberty view.
+Copies of eight save little once the window is taken, because the 60 um span
+bounds most groups, so the six-register copies stay. After timing repair at
+the tree stage the chosen tree reads 97.72 mW against 105.90 mW, with 767 hold
+buffers against 508.
+
+The spread of clk's register arrivals was 0.5 ns up to release 1.3, a figure
+of this plan that no requirement set. The design's own bounds are:
+
+- The sign-off's port window in shift: every register on a port path must lie
+  within 1.2 ns (3% of 40 ns) of the mean clk arrival, and in shift nearly
+  every scan flop is on one. A spread of S keeps every register within S of a
+  mean that lies inside the range, so S of 1.2 ns at most. Groups that hang on
+  the tree apart from the registers must stay near that mean. Release 1.2 read
+  1.120 ns here, at the result port registers (3.385 ns), and a wider spread
+  lowers the mean, so the test clock input of the res_phase_clk mux hangs
+  0.8 ns early and brings those registers nearer.
+- Setup at 7.5 ns between registers far apart in the tree: timing repair at the
+  tree stage left the same worst path at windows of 0.2, 0.6 and 0.8 ns (the
+  irq port, -0.042 ns before routing), and the first routed layout with the
+  0.6 ns window read +0.039 ns at 7.5 ns against +0.032 ns in release 1.2.
+- Hold buffers on short paths: 508 at the 0.2 ns tolerance, 714 at a 0.6 ns
+  window and 681 at 0.8 ns, in both modes at the tree stage.
+- The result port registers, balanced on their own behind res_phase_clk: the
+  3.5 ns insertion holds them, and the res_phase_clk sampler hangs 1.0 ns ahead
+  of the target.
+- The SRAM leads of 0.2 to 1.2 ns: each macro hangs against its own read
+  registers, whatever the spread; 0.8 ns on estimates keeps them in range.
+- The insertion of 3.5 ns, at the latest register.
+- The Gray pointer bound of 7.0 ns, which the crossings judge without clock
+  latency, so the spread cannot reach it.
+
+The port window binds. The project's clock tree check holds clk's spread to
+1.0 ns, the window's 1.2 ns less 0.2 ns for the groups that hang apart and for
+the error of the estimates, and the tree is built to a window of 0.6 ns on
+estimates, which extraction turned into 0.791 ns on the first routed layout.
 
 Latency and throughput
 ----------------------

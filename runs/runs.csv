@@ -1,11 +1,11 @@
 run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 001-lanes,2026-12-21,d2e1369,synthesis,,,,,,738484,"LANES set to 12: 45,159 cells at 12 lanes, 46,948 at 16, 50,843 at 24 (trial synthesis of kauri_core)"
 002-first-placement,2026-12-21,af9c8cb,placement,-1.50,-15.32,,0,,2541910,"slow corner func, ideal clocks; only the 11 pixel capture flops fail; utilization 57.6%"
-003-outline,2026-12-21,028eac9,3_place,-1.53,-15.57,,0,,2541208,"core 2420 x 2018.5 um for 52% at placement; pixel capture waits for its tree"
+003-outline,2026-12-21,028eac9,3_place,-1.53,-15.57,,0,,2541208,core 2420 x 2018.5 um for 52% at placement; pixel capture waits for its tree
 004-clock-tree-router,2026-12-21,028eac9,4_cts,,,,,,,"router's tree builder: 3676 buffers, 56 levels, clk latency 6.90 to 7.55 ns"
 004-clock-tree-openroad,2026-12-21,028eac9,4_cts,-0.96,-1.12,-0.01,,,,"openroad tree, 400 um spacing: clk arrivals 1.84 to 4.07 ns, mean 2.89"
 005-route-grid-first,2026-12-21,028eac9,5_route,-0.65,-2.65,-0.01,145,402,,"402 violations, all on pad supply straps: TopVia2 arrays, VDD pad blockage, VSS notch"
-005-route-grid-fixed,2026-12-21,028eac9,5_route,-0.65,-2.65,-0.01,1,0,,"straps fixed and layer adjustments lowered; signals and grid clean"
+005-route-grid-fixed,2026-12-21,028eac9,5_route,-0.65,-2.65,-0.01,1,0,,straps fixed and layer adjustments lowered; signals and grid clean
 006-signoff-first,2026-12-21,028eac9,6_final,-0.23,,-1.51,1,0,1037500,"open filler supplies, ports on TopMetal2, no hold repair in shift, capture skew 0.82 ns"
 006-before-eco,2026-12-21,028eac9,6_final,-0.016,,0.037,1,0,1031133,"irq output misses by 16 ps, one clock pin at 274 ps slew; lvs fails on the seal ring, drawn with its sides swapped"
 006-final,2026-12-21,c74714d,6_final,0.137,0,0.037,1,0,1031147,"ECO: irq clock one level up, buffer at stats_dy[1] clock; timing and layout pass; decks not run on the final GDS; clk fall insertion 4.15 ns"
@@ -25,3 +25,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 018-eco-layout,2026-12-23,89966f2,eco,,,,0,0,1030490,"release 1.3 ECO on the frozen database: first layout 23 nets changed (4 neighbours moved by the router); final 7 cells, 0 moved, 20 nets routed again after keeping the wires of nets that only gain a pin, room under no Metal1/Metal2 wire, the write data behind its hold delay and the register in scan chain 2; --only slack at 7.5 ns +0.032 / +0.009 ns"
 019-eco-signoff,2026-12-23,89966f2,signoff,0.032,0,0.009,0,92699,1030490,"whole sign-off of the ECO layout from a clean clone with --record: 120 MHz SIGNOFF OPEN 27 passed (mutants, extra rules GFil.j and Slt.c.TM2, power goal), 133 MHz SIGNOFF OPEN 26 passed (the locked monitor test at 7.5 ns and the runs that stop on it); frozen passes; power 110.47 and 115.19 mW with line buffer accesses counted; views of both grades miss nothing"
 020-spare-cells,2026-12-23,34c1ee4,4_cts,-1.32,-15.11,,0,,2555504,"spare cells in the place stage: 47 groups (45 on a 245.5 x 255.6 um grid, one each at the register file and the SPI slave), 1,128 cells, 15,350 um2; chains 1,018 to 1,019 flops, 14 lockup latches as without spares; 94 spare flops on 48 ungated clk leaves, slew at most 98.9 ps at slow on estimated wires at 4_cts; structure, equiv and rtl pass on 3_place with no listed case; wns, tns and area at 3_place"
+021-clock-power,2026-12-23,6c5a19c,4_1_tree,0.645,,-0.006,,,,"power levers at the tree stage (estimates, run 019 activity): release 1.3's tree scripts 105.89 mW, window 0.6 ns 99.53, derate 1.0 103.99, gate copies of 8 105.13, window 0.6 with derate 1.0 97.76 (chosen, 97.72 after repair, 767 hold buffers against 508); first routed layout of the new tree: power 101.16 mW, setup +0.645/+0.039 ns, hold -0.006 ns at an SRAM input, clk spread 0.791 ns"

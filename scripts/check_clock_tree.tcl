@@ -4,7 +4,9 @@
 source [file dirname [info script]]/../flow/settings.tcl
 
 set insertion_limit 3.5
-set spread_limit 0.5
+
+# Spread of register arrivals: clk's is derived in the plan (Power plan), pix_clk keeps 0.5 ns
+set spread_limits {"clk registers" 1.0 "pix_clk registers" 0.5}
 
 if {![info exists ::env(CHECK_DEF)] || ![file exists $::env(CHECK_DEF)]} {
     puts "FAIL: no DEF to check"
@@ -201,8 +203,8 @@ foreach group {"clk registers" "pix_clk registers" "pix_clk capture cluster" "mo
     if {$latest > $insertion_limit} {
         fail [format "%s: insertion %.3f ns is over %.1f ns" $group $latest $insertion_limit]
     }
-    if {$group in {"clk registers" "pix_clk registers"} && $spread > $spread_limit} {
-        fail [format "%s: spread %.3f ns is over %.1f ns" $group $spread $spread_limit]
+    if {[dict exists $spread_limits $group] && $spread > [dict get $spread_limits $group]} {
+        fail [format "%s: spread %.3f ns is over %.1f ns" $group $spread [dict get $spread_limits $group]]
     }
 }
 
