@@ -623,11 +623,19 @@ foreach {clock skip_pattern} {clk {} pix_clk u_core.u_pixel_rx.capture_*} {
 
         dict for {net_name value} $means {
             set deficit [expr {$target - $value}]
-            if {$deficit < $window || [dict exists $shared $net_name]} {
+            set iterms [lmap entry [dict get $leaves $net_name] {lindex $entry 1}]
+            set leaf_window $window
+            foreach iterm $iterms {
+                foreach pattern $clk_tight_registers {
+                    if {$clock eq "clk" && [string match $pattern [[$iterm getInst] getName]]} {
+                        set leaf_window $balance_tolerance
+                    }
+                }
+            }
+            if {$deficit < $leaf_window || [dict exists $shared $net_name]} {
                 continue
             }
-            set iterms [lmap entry [dict get $leaves $net_name] {lindex $entry 1}]
-            foreach cell [delay_chain [expr {$deficit - $allowed}]] {
+            foreach cell [delay_chain [expr {$deficit - ($leaf_window - $balance_tolerance)}]] {
                 delay_leaf [$block findNet $net_name] $iterms $cell
                 set net_name [[[lindex $iterms 0] getNet] getName]
                 incr added

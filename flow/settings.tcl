@@ -145,6 +145,10 @@ set gate_span 60
 set clock_wire_length 600
 set balance_tolerance 0.2
 set clk_leaf_window 0.6
+# Registers of clk held to the tolerance inside the window: the normalizer
+# captures the correlator's statistics, whose paths bind at 7.5 ns, and an early
+# capture leaf there cost 0.46 ns of skew (runs/022)
+set clk_tight_registers {u_core.u_normalizer.*}
 set balance_percentile 98
 set balance_leaf_buffer sg13g2_buf_4
 set shared_margin 0.05
@@ -196,14 +200,18 @@ set shift_hold_margin 0.12
 # longest the layout built at 7.5 ns read func -0.532 ns and shift hold +1.494 ns
 # (slow) and +0.537 ns (fast) in the sign-off; each such cell is about 0.59 ns at
 # slow and 0.24 ns at fast, the shortest about 0.35 and 0.15. Since release 1.4
-# hold repair in shift puts three or four such cells on each pin itself: with
-# three more the func bound read -0.488 ns, and without them removal in shift
-# has about +1.05 and +0.53 ns at slow and +0.41 and +0.19 ns at fast (runs/021).
+# hold repair in shift puts cells of its own on each pin, and three more pushed
+# the func bound to -0.488 ns (runs/021), so the chain is off and a pin that
+# hold repair leaves short gets its own cells below.
 set pixel_reset_delay_cells {}
-# Hold at fast, from the sign-off on the first full layout of release 1.4:
-# spi_cs_n into its synchronizer, 2 ps short in shift
+# Hold and removal at fast, from the sign-off on the layouts of release 1.4:
+# spi_cs_n into its synchronizer, 2 ps short in shift, and rst_n into the pixel
+# reset synchronizer's first stage, 0.172 ns short of removal in shift where
+# hold repair had put four buffers alone (runs/022)
 set hold_delay_pins {
     {u_core.u_clock_reset.u_spi_cs_sync.stage1$_DFF_PP0_/D} sg13g2_dlygate4sd1_1
+    {u_core.u_clock_reset.u_pix_rst_sync.stage1$_DFF_PN0_/RESET_B} sg13g2_dlygate4sd3_1
+    {u_core.u_clock_reset.u_pix_rst_sync.stage1$_DFF_PN0_/RESET_B} sg13g2_dlygate4sd1_1
 }
 
 # Routing
