@@ -536,6 +536,29 @@ again, with the phase and spacing of release 1.2. Every
 output is known from 1 ns after ``rst_n`` falls (see the four-state reset check
 below).
 
+Spare cells
+-----------
+
+From release 1.4 the layout carries 47 groups of spare cells for metal-only
+changes: one group on each 245.5 x 255.6 um tile of the core whose centre lies
+over free standard-cell rows (45 groups), and one each beside the register file
+and the SPI slave. Each group holds two scan flops, three NAND2 and three NOR2,
+two inverters, two MUX2, one each of AND2, OR2, XOR2, AOI21, OAI21 and BUF_4,
+and its tie cells, 24 cells in all: 1,128 cells and 15,350 um2, which is 0.3% of
+the core. Every instance and net is named ``spare_*``, the gate inputs are tied
+and their outputs are open, and the floorplan check lists the groups by tile
+row.
+
+The spare flops are part of the chip as delivered. They hold D low, sit in the
+scan chains (the chains are 1,018 or 1,019 flops long with them) and take the
+rising edge of clk from a leaf buffer of the ungated tree, never from a clock
+gate, so a change that uses one captures on every clk edge and needs no new
+clock wiring. The tester sees them as ordinary chain flops, and the chain list
+(``scan_chains.txt``) names them. A metal-only change cuts a spare cell's tie,
+joins its pins to the logic that it mends, and routes only the nets that it
+touches; it then needs a new chain list only if it moves a spare flop's scan
+link.
+
 Test
 ----
 
