@@ -903,7 +903,12 @@ of this plan that no requirement set. The design's own bounds are:
 - Setup at 7.5 ns between registers far apart in the tree: timing repair at the
   tree stage left the same worst path at windows of 0.2, 0.6 and 0.8 ns (the
   irq port, -0.042 ns before routing), and the first routed layout with the
-  0.6 ns window read +0.039 ns at 7.5 ns against +0.032 ns in release 1.2.
+  0.6 ns window read +0.039 ns at 7.5 ns against +0.032 ns in release 1.2. The
+  next, with the spare cells, read -0.010 ns from the correlator's statistics
+  (behind a clock gate copy, 2.355 ns) to the normalizer's product registers
+  (1.892 ns). Those paths bind at 7.5 ns, so the normalizer's registers are
+  held to the 0.2 ns tolerance inside the window (234 delay cells), and setup
+  at 7.5 ns then read +0.328 ns (runs/022).
 - Hold buffers on short paths: 508 at the 0.2 ns tolerance, 714 at a 0.6 ns
   window and 681 at 0.8 ns, in both modes at the tree stage.
 - The result port registers, balanced on their own behind res_phase_clk: the
