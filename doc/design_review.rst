@@ -448,3 +448,110 @@ runs/017 to runs/019.
        stage writes the chain list.
      - ``scan_sim`` on the ECO netlist: 8 passed, chain 2 with 1,008 flops
        (runs/018, runs/019)
+
+Release 1.4 review: a new base for production
+---------------------------------------------
+
+The plan of the new base (whole design-rule deck, spare cells, the release 1.3
+function in the RTL, 105 mW) was reviewed the same way. Findings 30 to 33 are
+the review's; the rows after them were found while the base was built. The
+runs are runs/020 to runs/024.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - #
+     - Case
+     - Severity
+     - What was done
+     - Test or run
+   * - 30
+     - A wider register spread lowers the mean clk arrival, and in shift the
+       result port registers (3.385 ns in release 1.2, 1.120 ns from the mean)
+       would leave the sign-off's 1.2 ns port window.
+     - serious
+     - The derived spread names the window as its tightest bound (plan, Power
+       plan), and the test input of the res_phase_clk mux hangs 0.8 ns early,
+       so that the result port registers follow the mean in shift.
+     - ``clocks`` in shift at both grades on every layout (runs/021, runs/022,
+       runs/024)
+   * - 31
+     - Balance cells alone cannot carry the 5.6 mW cut.
+     - serious
+     - Each lever was measured at the tree stage before the tree was rebuilt:
+       balance window 6.36 mW, ``sg13g2_buf_2`` leaves 1.90 mW, gate copies of
+       eight 0.76 mW, SRAM accesses nothing; the chosen pair 8.13 mW.
+     - Breakdown at the tree stage (runs/021) and power at the workload on the
+       final layout (runs/024)
+   * - 32
+     - A spare flop on a clock gate's copy would capture only under another
+       unit's enable, and two more sinks on a copy raise its slew.
+     - serious
+     - The spare flops sit on the ungated clk net before the tree, so the tree
+       builder gives them leaves of the ungated tree; the clock tree check
+       lists each one's leaf and fails a gate or a slew over 150 ps.
+     - Clock tree check on every layout, with its two bad cases: 94 flops on
+       48 ``sg13g2_buf_2`` leaves, at most 140.9 ps (runs/022, runs/024)
+   * - 33
+     - With the release 1.3 bench in the lock, the lock check of releases 1.2
+       and 1.3 reads two changed files from their commits.
+     - minor
+     - One lock with the release 1.3 bench; the release notes state the lock
+       check's reading from the older commits, whose records name the bench
+       that they were signed off against.
+     - ``lock`` of the new base (runs/024)
+   * - 34
+     - Hold repair in shift now puts cells of its own ahead of the pixel reset
+       synchronizer, and release 1.3's three delay cells on top pushed rst_n
+       0.488 ns past its func bound.
+     - must fix
+     - The chain is off; a pin that hold repair leaves short of removal gets
+       cells of its own in the final stage ECO (two on stage1 in the final
+       layout, which read -0.172 ns at fast without them).
+     - ``slack`` recovery in func and removal in shift (runs/022, runs/024)
+   * - 35
+     - With the read registers no longer balanced up, three SRAM leads fell to
+       0.117 to 0.174 ns, and the result port registers rose to 3.661 ns.
+     - must fix
+     - SRAM lead 0.8 ns on estimates, res_phase_clk sampler 1.0 ns early.
+     - Clock tree check: leads 0.373 to 0.853 ns, result port registers
+       3.316 ns (runs/022)
+   * - 36
+     - At 7.5 ns the normalizer's product registers took clk 0.46 ns before
+       the correlator statistics that feed them: -0.010 ns.
+     - must fix
+     - The normalizer's registers are held to the 0.2 ns tolerance inside the
+       clk window (234 delay cells).
+     - ``slack`` at 7.5 ns: +0.328 ns (runs/022, runs/024)
+   * - 37
+     - spi_cs_n into its synchronizer missed hold in shift at fast by 2 ps.
+     - must fix
+     - A ``sg13g2_dlygate4sd1_1`` ahead of the first stage in the final stage
+       ECO.
+     - ``slack`` hold in shift (runs/022, runs/024)
+   * - 38
+     - Most spare groups lie more than 60 um from any ungated register, so the
+       tree builder gave 37 of the spare flops' 48 leaves to spares alone.
+     - minor
+     - Kept: those leaves are the ungated tree's, as a metal-only change
+       needs. Their cost is in the power figure (0.82 mW with the spares,
+       runs/022).
+     - Power at the workload (runs/022, runs/024)
+   * - 39
+     - The sign-off's drop analysis feeds each supply at the core ring, so it
+       never sees the pad-to-ring straps that were split for Slt.c.TM2.
+     - minor
+     - Their drop was estimated by hand: two 27.5 um straps add 0.7 to
+       1.6 mohm a connection, about 0.01 mV at 17 mA (plan, Power).
+     - Hand estimate only; listed here as not measured by a run
+   * - 40
+     - The database refuses to connect a pin of a cell marked don't-touch, and
+       the tree and hold repair must rewire the spare flops' clock and scan
+       pins.
+     - minor
+     - The spare gates, tie cells and tie nets are marked, again after every
+       DEF read; the spare flops are not, so a later repair could resize one.
+       A metal-only change clears the mark on the cells that it uses.
+     - Floorplan check counts every kind in every group on the final layout
+       (runs/024)
