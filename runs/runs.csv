@@ -28,3 +28,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 021-clock-power,2026-12-23,6c5a19c,4_1_tree,0.645,,-0.006,,,,"power levers at the tree stage (estimates, run 019 activity): release 1.3's tree scripts 105.89 mW, window 0.6 ns 99.53, derate 1.0 103.99, gate copies of 8 105.13, window 0.6 with derate 1.0 97.76 (chosen, 97.72 after repair, 767 hold buffers against 508); first routed layout of the new tree: power 101.16 mW, setup +0.645/+0.039 ns, hold -0.006 ns at an SRAM input, clk spread 0.791 ns"
 022-first-layouts,2026-12-23,466413f,final,0.328,,0.018,0,,,"first full layouts of the new base with spares, new fill and pad straps: func recovery into the pixel reset synchronizer -0.488 ns with the release 1.3 chain (dropped), setup at 7.5 ns -0.010 ns on correlator to normalizer (normalizer held to 0.2 ns, then +0.328 ns), removal in shift -0.172 ns (two ECO cells); power 101.98 mW with spares against 101.16 without; 133 MHz figures of the last layout"
 023-extra-rules,2026-12-23,eb82f1d,gds,,,,0,0,,"signoff --only drc with the extra rules on the first GDS of the new base: PASS 3/3 in 2838 s; GFil.j 92,676 to 0, Slt.c.TM2 23 to 0; 851 Pad.fR markers inside the kit's pad cells not counted, as in release 1.3"
+024-new-base-signoff,2026-12-23,3681d9c,signoff,0.328,0,0.018,0,0,1019600,"whole sign-off of the new base from a clean clone with --record: 120 MHz SIGNOFF OPEN 28 passed (mutants tool: row alone; drc with extra rules, goals with power 102.69 mW pass), 133 MHz SIGNOFF OPEN 25 passed (locked monitor test rows), power 106.58 mW; own checks pass"
