@@ -1,6 +1,38 @@
 Kauri-TRN releases
 ==================
 
+Release 1.4
+-----------
+
+Release 1.4 is a new base for production. It carries the release 1.3 function
+in its own RTL and changes nothing at the pins and registers beyond what
+release 1.3 changed (``CONTROL.monitor_single``, ID version 0x02). In the
+layout: the clock tree is built to a derived clk spread with smaller leaf
+buffers (plan, Power plan), 47 groups of spare cells stand on a 250 um grid and
+beside the register file and the SPI slave, the front-end fill draws each
+GatPoly bar across its Activ square on one lattice, and each 60 um TopMetal2
+pad strap on the north and south sides is two 27.5 um straps. Pads, pin order,
+outline and macro places are release 1.3's.
+
+The commits:
+
+- Layout: 3681d9c, signed off from a clean clone (run 024); its last flow
+  input changed in 466413f.
+- Record: ba37956 (``runs/signoff.csv``, rows ``kauri_trn`` and
+  ``kauri_trn_133``).
+
+What is signed off: at 120 MHz (``signoff/kauri_trn.toml``, extra rules on)
+SIGNOFF OPEN with 28 checks passed and only the mutant bar's 'tool:' row open,
+power 102.69 mW against 105; at 133 MHz SIGNOFF OPEN with 25 passed, open the
+locked monitor test at 7.5 ns and the runs that stop on it, power 106.58 mW.
+The release runs (``--release``) were not run on this layout.
+
+Releases 1.2 (100a5f5) and 1.3 (89966f2) stay buildable from their commits.
+They were signed off against the release 1.0 bench, which their records name.
+From their commits the lock check now reads ``tb/kauri_tb.sv`` and
+``tb/reset_xcheck_tb.sv`` as changed, since the lock holds the release 1.3
+bench.
+
 Release 1.3
 -----------
 
