@@ -52,3 +52,11 @@ AVDD 2.36 mV, AVSS 2.03 mV; pad list; supply feed points; scan shift 8 of 8
 (ID 0x4B540C02); SRAM clock power of both configurations within 1%.
 
 Not run: the release runs (``--release``) of this layout.
+
+Views: ``make views`` on the same layout (its DEF equal to the clone's), with
+the clone's 120 MHz sign-off run for the clock tree and IR reports: the twelve
+timing summaries of both grades read "nothing missed", and the IR report
+"ir report: 4 nets, nothing over its limit".
+
+CI: ``.ci/run`` with an empty HOME in a clean clone of 3287dc2 ended "ci:
+every step passed" in 19 min 52 s.
