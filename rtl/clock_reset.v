@@ -31,6 +31,7 @@ module clock_reset (
     wire soft_reset_pix;
     reg  soft_reset_any;
     reg  spi_armed;
+    reg  [1:0] spi_arm_age;
     reg  res_clk_div;
     reg  res_phase_q;
     reg  [2:0] mon_div;
@@ -89,22 +90,41 @@ module clock_reset (
     assign pix_soft_clear = soft_reset_pix;
 
     // SPI reset: held while chip select is high, and after a chip reset until
-    // chip select has been seen high, so that a transaction never starts mid-byte
-    sync_cell #(.RESET_VALUE(1'b0)) u_spi_cs_sync (
+    // chip select has been seen high, so that a transaction never starts
+    // mid-byte. The chip-select synchronizer runs through the core reset, so
+    // that spi_armed comes out of it set if chip select was high two clk edges
+    // earlier. spi_armed rises on a sample two edges old, so for two edges
+    // after it rises (or the core reset releases) a low chip select means that
+    // the transaction may have begun before the release: spi_armed falls, the
+    // SPI logic goes back into reset after at most two clk cycles, too short
+    // for a command (8 spi_sclk edges), and the transaction is ignored whole.
+    sync_cell u_spi_cs_sync (
         .clk   (clk),
-        .rst_n (core_rst_n),
+        .rst_n (1'b1),
         .d     (spi_cs_n),
         .q     (spi_cs_n_sync)
     );
 
-    always @(posedge clk or negedge core_rst_n) begin
+    always @(posedge clk) begin
         if (!core_rst_n)
+            spi_armed <= spi_cs_n_sync;
+        else if (~spi_arm_age[1] & ~spi_cs_n_sync)
             spi_armed <= 1'b0;
         else if (spi_cs_n_sync)
             spi_armed <= 1'b1;
     end
 
-    assign spi_rst_n = (~spi_cs_n & spi_armed) | test_mode;
+    // Edges since spi_armed last rose or the core reset released, to two
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n)
+            spi_arm_age <= 2'b00;
+        else if (~spi_armed | (~spi_arm_age[1] & ~spi_cs_n_sync))
+            spi_arm_age <= 2'b00;
+        else
+            spi_arm_age <= {spi_arm_age[0], 1'b1};
+    end
+
+    assign spi_rst_n = (~spi_cs_n & spi_armed & core_rst_n) | test_mode;
 
     // Result clock: clk / 2 on the rising edge, forwarded to the pad
     always @(posedge clk or negedge core_rst_n) begin

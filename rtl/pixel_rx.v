@@ -66,30 +66,37 @@ module pixel_rx (
     always @(negedge pix_clk or negedge pix_rst_n) begin
         if (!pix_rst_n) begin
             capture_data <= 8'd0;
-            capture_fv <= 1'b0;
             capture_lv <= 1'b0;
             capture_map_sel <= 1'b0;
         end else begin
             capture_data <= pix_data;
-            capture_fv <= pix_fv;
             capture_lv <= pix_lv;
             capture_map_sel <= map_sel;
         end
     end
+
+    // pix_fv is sampled through the reset too, so that the level before a
+    // rise is known when the receiver leaves reset. fv_last comes out of
+    // reset high: a rise is a sample at 1 after one at 0, the first of them
+    // taken on the last falling edge before the receiver leaves reset. A
+    // frame already under way then is ignored until pix_fv falls and rises.
+    always @(negedge pix_clk)
+        capture_fv <= pix_fv;
+
+    always @(posedge pix_clk)
+        sampled_fv <= capture_fv;
 
     // Second sample on the rising edge, so that the half-cycle path from the
     // capture flops carries no logic
     always @(posedge pix_clk or negedge pix_rst_n) begin
         if (!pix_rst_n) begin
             sampled_data <= 8'd0;
-            sampled_fv <= 1'b0;
             sampled_lv <= 1'b0;
             sampled_map_sel <= 1'b0;
-            fv_last <= 1'b0;
+            fv_last <= 1'b1;
             lv_last <= 1'b0;
         end else begin
             sampled_data <= capture_data;
-            sampled_fv <= capture_fv;
             sampled_lv <= capture_lv;
             sampled_map_sel <= capture_map_sel;
             fv_last <= sampled_fv;

@@ -77,6 +77,9 @@ module regfile #(
     reg          monitor_single;
     reg  [3:0]   irq_status;
     reg  [3:0]   irq_enable;
+    reg  [31:0]  host_harris_threshold;
+    reg  [31:0]  host_var_floor;
+    reg  [15:0]  host_score_min;
     reg          discarded;
     reg  [15:0]  discard_count;
     reg  [15:0]  drop_count;
@@ -114,9 +117,9 @@ module regfile #(
             ADDR_STATUS:           read_data = status_word;
             ADDR_IRQ_STATUS:       read_data = {28'd0, irq_status};
             ADDR_IRQ_ENABLE:       read_data = {28'd0, irq_enable};
-            ADDR_HARRIS_THRESHOLD: read_data = harris_threshold;
-            ADDR_VAR_FLOOR:        read_data = var_floor;
-            ADDR_SCORE_MIN:        read_data = {16'd0, score_min};
+            ADDR_HARRIS_THRESHOLD: read_data = host_harris_threshold;
+            ADDR_VAR_FLOOR:        read_data = host_var_floor;
+            ADDR_SCORE_MIN:        read_data = {16'd0, host_score_min};
             ADDR_ERRORS:           read_data = {discard_count, 15'd0, discarded};
             ADDR_DROP_COUNT:       read_data = {16'd0, drop_count};
             ADDR_MONITOR:          read_data = monitor_word;
@@ -152,19 +155,33 @@ module regfile #(
     // Configuration
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            irq_enable       <= 4'd0;
-            harris_threshold <= 32'h0001_0000;
-            var_floor        <= 32'h0004_0000;
-            score_min        <= 16'h4000;
+            irq_enable            <= 4'd0;
+            host_harris_threshold <= 32'h0001_0000;
+            host_var_floor        <= 32'h0004_0000;
+            host_score_min        <= 16'h4000;
         end else if (write) begin
             if (request_addr == ADDR_IRQ_ENABLE)
                 irq_enable <= request_data[3:0];
             if (request_addr == ADDR_HARRIS_THRESHOLD)
-                harris_threshold <= request_data;
+                host_harris_threshold <= request_data;
             if (request_addr == ADDR_VAR_FLOOR)
-                var_floor <= request_data;
+                host_var_floor <= request_data;
             if (request_addr == ADDR_SCORE_MIN)
-                score_min <= request_data[15:0];
+                host_score_min <= request_data[15:0];
+        end
+    end
+
+    // Thresholds of the matcher, taken when a camera frame is accepted, so
+    // that every tile and landmark of a frame is judged with one value
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            harris_threshold <= 32'h0001_0000;
+            var_floor        <= 32'h0004_0000;
+            score_min        <= 16'h4000;
+        end else if (frame_start & ~frame_map) begin
+            harris_threshold <= host_harris_threshold;
+            var_floor        <= host_var_floor;
+            score_min        <= host_score_min;
         end
     end
 
