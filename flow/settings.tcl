@@ -207,11 +207,15 @@ set pixel_reset_delay_cells {}
 # Hold and removal at fast, from the sign-off on the layouts of release 1.4:
 # spi_cs_n into its synchronizer, 2 ps short in shift, and rst_n into the pixel
 # reset synchronizer's first stage, 0.172 ns short of removal in shift where
-# hold repair had put four buffers alone (runs/022)
+# hold repair had put four buffers alone (runs/022). On the layout of release
+# 1.5 the second stage read -0.144 ns of removal in shift, and one pose shadow
+# bit -0.008 ns of hold in shift, behind the SPI clock's early test mux (runs/025)
 set hold_delay_pins {
-    {u_core.u_clock_reset.u_spi_cs_sync.stage1$_DFF_PP0_/D} sg13g2_dlygate4sd1_1
+    {u_core.u_clock_reset.u_spi_cs_sync.stage1$_DFF_P_/D} sg13g2_dlygate4sd1_1
     {u_core.u_clock_reset.u_pix_rst_sync.stage1$_DFF_PN0_/RESET_B} sg13g2_dlygate4sd3_1
     {u_core.u_clock_reset.u_pix_rst_sync.stage1$_DFF_PN0_/RESET_B} sg13g2_dlygate4sd1_1
+    {u_core.u_clock_reset.u_pix_rst_sync.stage2$_DFF_PN0_/RESET_B} sg13g2_dlygate4sd3_1
+    {u_core.u_regfile.g_shadow\[8\].word\[10\]$_DFF_PP0_/D} sg13g2_dlygate4sd1_1
 }
 
 # Routing
