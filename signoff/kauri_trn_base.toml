@@ -133,7 +133,7 @@ reason = "FIFO words read behind the synchronized write pointer; SPI command, wr
 [[crossing]]
 scheme = "other"
 from = ["u_core.u_clock_reset.spi_armed", "u_core.u_clock_reset.u_core_rst_sync.stage2"]
-reason = "asynchronous resets of the SPI logic: spi_armed rises only while spi_cs_n is high, when spi_sclk has no edges, and the core reset's release while a transaction runs is held off by spi_armed, which stays low until spi_cs_n has been high"
+reason = "asynchronous resets of the SPI logic, released only by spi_armed and the core reset together. spi_armed is set from a chip select seen high two clk edges earlier, and a low chip select in the two clk edges after it is set or the core reset releases clears it again. A release at a high chip select comes while spi_sclk has no edges; one that finds a transaction under way ends within two clk cycles, before a second spi_sclk edge at 20 MHz and long before the command byte ends, and the transaction is ignored whole"
 
 # In shift mode rst_n is timed as an input of its own, and the tester holds it high
 [[crossing]]
