@@ -479,9 +479,19 @@ after res_clk.
 SPI after reset
 ~~~~~~~~~~~~~~~
 
-The first SPI transaction after ``rst_n`` rises must wait until ``spi_cs_n``
-has been high for the core clock to see it, three clk cycles. The testbench
-waits 50 ns.
+The SPI logic is armed when the core leaves reset, on the second rising clk
+edge after ``rst_n`` rises, if ``spi_cs_n`` was high two edges before. For the
+next two edges a low chip select disarms it again, since the armed state came
+from a sample two edges old. The first transaction may therefore start
+(``spi_cs_n`` falls) three clk cycles after ``rst_n`` rises, whatever the phase
+of the release, with ``spi_cs_n`` high until then. That leaves the insertion
+delay of the clock tree (up to 2.35 ns) and the chip select's own input delay
+inside the third cycle, and a rise of ``rst_n`` within a setup time of a clk
+edge, which the synchronizer may take one edge later, moves the arming by no
+more than that setup time. A transaction whose chip select falls earlier is
+taken whole or ignored whole: if the arming finds it under way, the SPI logic
+goes back into reset within two clk cycles, before a second ``spi_sclk`` edge,
+and stays there until ``spi_cs_n`` rises.
 
 Start-up and reset
 ------------------
@@ -501,9 +511,10 @@ A start-up runs as follows:
 #. Start clk. Start pix_clk before the first frame is sent.
 #. Release ``rst_n``. The release need not be timed to clk, since the
    synchronizers take it at any time.
-#. After three clk cycles with ``spi_cs_n`` high, read ``ID`` over SPI
-   (0x4B54_0C02 with 12 lanes from release 1.3, 0x4B54_0C01 before), write the
-   thresholds, the pose and ``POSE_COMMIT``, and set ``IRQ_ENABLE``.
+#. Three clk cycles after ``rst_n`` rises, with ``spi_cs_n`` high until then,
+   read ``ID`` over SPI (0x4B54_0C02 with 12 lanes from release 1.3,
+   0x4B54_0C01 before), write the thresholds, the pose and ``POSE_COMMIT``, and
+   set ``IRQ_ENABLE``.
 #. Send a map frame, then camera frames.
 
 The monitor clock starts with the reset, so conversions keep a fixed phase to
@@ -744,7 +755,7 @@ reads ``ID`` and ``STATUS`` over SPI. From 1 ns after ``rst_n`` falls to the end
 of the run, ``res_data``, ``res_valid``, ``res_last``, ``res_clk``, ``irq`` and
 ``spi_miso`` must be 0 or 1 (compared with ``===``) at every clk edge and at
 every change. The bench also expects ``res_valid``, ``res_last`` and ``irq`` low,
-``res_clk`` toggling, ``ID`` as 0x4B54_LL01 and ``STATUS`` as 0.
+``res_clk`` toggling, ``ID`` as 0x4B54_LL02 and ``STATUS`` as 0.
 
 The interface gives no exception for ``res_data`` between results, so the check
 holds it to the same rule as the control outputs. The port registers are reset
@@ -793,5 +804,5 @@ every output bit unknown.
 The reset check passes on the RTL and on the placed netlist. Before ``rst_n``
 falls every output but ``spi_miso`` is unknown (``spi_miso`` is held by the SPI
 reset while ``spi_cs_n`` is high), and from 1 ns after it falls none is. ``ID``
-reads 0x4B54_0C01. Without the ``res_valid`` reset the check fails with
+reads 0x4B54_0C02. Without the ``res_valid`` reset the check fails with
 ``res_valid`` unknown 1 ns after ``rst_n`` falls.

@@ -154,16 +154,30 @@ and rows from 0 at the rise of ``pix_fv``; a row ends with the fall of
 ``pix_lv``. ``pix_fv`` must rise at least one ``pix_clk`` cycle before the first
 ``pix_lv`` of the frame.
 
+The receiver leaves ``rst_n`` on the second rising ``pix_clk`` edge after
+``rst_n`` rises. A rise of ``pix_fv`` is a high sample after a low one, and the
+first sample that counts is taken on the last falling edge before that release.
+A frame already under way then is ignored until ``pix_fv`` falls and rises
+again, while a frame whose rise is sampled on any later falling edge, the
+first one after the release included, is accepted.
+
 A camera frame is 512 x 512 pixels and a map frame 128 x 128. Pixels beyond
 column 511 or row 511 of a camera frame, or beyond 127 of a map frame, are
 dropped and counted in ``DROP_COUNT``. A frame with fewer lines, or lines with
 fewer pixels, is accepted as it comes (see short frames below).
 
 A frame is accepted only while the matcher is idle, which is when no frame is
-open and every result of the last camera frame has left the result port. A
-frame that starts at any other time is discarded whole: ``ERRORS.discarded``
-is set, ``ERRORS.discard_count`` counts it, and ``IRQ_STATUS.frame_discarded``
-is set.
+open and every result of the last camera frame has entered the result port's
+output registers. The start is judged when its marker reaches the core, two
+``pix_clk`` cycles and three or four ``clk`` cycles after the rise at the pin,
+so a frame that starts up to four ``clk`` cycles before the receiver samples
+byte 7 of the last result is accepted, as is one that starts at or after that
+sampling edge or in the first ``pix_clk`` cycle after a map frame ends. One
+that starts six ``clk`` cycles or more before that edge is discarded whole, and
+between the two it depends on the phase of the clocks. Nothing is lost either
+way, since an accepted frame's results follow the last ones in order. A
+discarded frame sets ``ERRORS.discarded`` and ``IRQ_STATUS.frame_discarded``,
+and ``ERRORS.discard_count`` counts it.
 
 Map frames write the map tile. Pixel (row y, column x) of a map frame becomes
 map pixel M[y][x]. The map is kept until it is overwritten by a later map
@@ -235,13 +249,15 @@ The 64-bit result word, with byte 0 holding bits 7:0:
 
 A tile with ``no_corner`` has ``col``, ``row``, ``dx``, ``dy`` and ``score`` at 0
 and no other flag but ``short_frame``. A tile with ``flat_window`` has ``dx``,
-``dy`` and ``score`` at 0.
+``dy`` and ``score`` at 0, and neither ``low_score`` nor ``edge_peak``.
 
 Short and long frames
 ~~~~~~~~~~~~~~~~~~~~~
 
-The fall of ``pix_fv`` always closes a frame. A band is complete when the line
-of its last row (127, 255, 383 or 511) has ended. Tiles of bands that were not
+The fall of ``pix_fv`` always closes a frame. A line whose ``pix_lv`` falls on
+the sampling edge where ``pix_fv`` falls has ended, while one still running
+when ``pix_fv`` falls has not. A band is complete when the line of its last row
+(127, 255, 383 or 511) has ended. Tiles of bands that were not
 complete are reported with ``no_corner`` and ``short_frame``, so 32 results still
 leave. Within a complete band, a tile whose corner window or patch reaches
 pixels that a short line never delivered gets a result whose values are not
@@ -254,21 +270,24 @@ A transaction is framed by ``spi_cs_n`` low and starts with a command byte: bit
 7 is 1 for a read and 0 for a write, and bits 6:0 are the register address.
 
 - Write: the command byte and 32 data bits, most significant first. The write
-  takes effect after the 40th rising edge. A write cut short by ``spi_cs_n``
-  rising is dropped.
+  takes effect within four rising ``clk`` edges after the 40th rising edge of
+  ``spi_sclk``. A write cut short by ``spi_cs_n`` rising is dropped.
+  ``spi_miso`` is 0 throughout a write.
 - Read: the command byte, 8 dummy bits (``spi_mosi`` ignored), then 32 data bits
   on ``spi_miso``, most significant first. The first data bit is driven after
   the 16th falling edge. ``spi_miso`` is 0 during the command and dummy bytes.
 
-Bits after the 40th in one transaction are ignored, and ``spi_miso`` is 0 after
-the data. A read returns the register's value as it was between the 8th and the
-16th rising edge; a read while the core is in reset returns zeros. Unused
-addresses read 0 and ignore writes.
+Bits after the 40th in one transaction are ignored. ``spi_miso`` is 0 after the
+data, and for the rest of a transaction that ``rst_n`` abandoned. A read returns
+the register's value as it was between the 8th and the 16th rising edge; a read
+while the core is in reset returns zeros. Unused addresses read 0 and ignore
+writes.
 
 Registers
 ---------
 
-All registers are 32 bits. Reset values are those after ``rst_n``.
+All registers are 32 bits. Reset values are those after ``rst_n``. Bits that a
+row does not name read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -297,7 +316,9 @@ All registers are 32 bits. Reset values are those after ``rst_n``.
      - ``STATUS``
      - RO
      - 0
-     - [0] ``busy`` (matcher not idle), [1] ``pose_pending``, [2] ``frame_open``,
+     - [0] ``busy`` (matcher not idle), [1] ``pose_pending``, [2] ``frame_open``
+       (an accepted frame is open; ``busy`` and ``frame_open`` show accepted
+       frames only),
        [15:8] ``pose_sequence`` of the active pose, [23:16] ``frame`` count,
        [28:24] ``results_sent`` of the current frame (0 to 31; 0 again after
        the 32nd)
@@ -316,7 +337,8 @@ All registers are 32 bits. Reset values are those after ``rst_n``.
      - ``HARRIS_THRESHOLD``
      - RW
      - 0x0001_0000
-     - signed; a corner's response must exceed it
+     - signed; a corner's response must exceed it. Taken when a camera frame
+       is accepted, as are ``VAR_FLOOR`` and ``SCORE_MIN`` (see Ordering)
    * - 0x06
      - ``VAR_FLOOR``
      - RW
@@ -342,7 +364,8 @@ All registers are 32 bits. Reset values are those after ``rst_n``.
      - ``DROP_COUNT``
      - RO, write clears
      - 0
-     - [15:0] dropped pixels, saturating at 0xFFFF
+     - [15:0] pixels of accepted frames dropped beyond the frame size,
+       saturating at 0xFFFF
    * - 0x0B
      - ``MONITOR``
      - RO
@@ -363,12 +386,16 @@ Soft resets
 pixel FIFO, up to and including the result port) in reset while it is 1: open
 frames are dropped, queued landmarks and results are lost, the result port
 stops at once (``res_valid`` low from its next cycle), and the matcher becomes
-idle. Registers, the pose sets and the map are kept. ``CONTROL.pixel_reset``
-holds the pixel receiver in reset while it is 1. Either one makes the receiver
-drop the frame in progress and accept nothing until the next rise of
-``pix_fv`` after the bit is cleared. A frame dropped so by ``pixel_reset`` alone
-ends, for the matcher, as a short frame: the rest of its 32 results leave with
-``no_corner`` and ``short_frame``. They leave as soon as the bands completed
+idle. Registers, the pose sets, ``STATUS.frame`` and ``pose_sequence`` and the
+map are kept, and ``results_sent`` reads 0. ``CONTROL.pixel_reset`` holds the
+pixel receiver in reset while it is 1. Either one makes the receiver drop the
+frame in progress and accept nothing until the next rise of ``pix_fv`` after
+the bit is cleared. A frame that starts while a soft reset holds the receiver,
+or before the receiver leaves ``rst_n``, is ignored and is not counted as
+discarded. A map frame cut by either soft reset keeps the rows that it
+delivered, the row in progress in part, and the later map pixels unchanged. A
+frame dropped so by ``pixel_reset`` alone ends, for the matcher, as a short
+frame: the rest of its 32 results leave with ``no_corner`` and ``short_frame``. They leave as soon as the bands completed
 before the reset are matched, while ``pixel_reset`` may still be set and
 ``pix_fv`` still high.
 
@@ -500,13 +527,19 @@ Resets and traffic
 ------------------
 
 - ``rst_n`` resets everything but the map and SRAM contents. An SPI transaction
-  in progress when ``rst_n`` falls is abandoned; the next one starts at the
-  next fall of ``spi_cs_n`` after ``rst_n`` has risen.
+  in progress when ``rst_n`` falls is abandoned. The next one may start
+  (``spi_cs_n`` falls) three ``clk`` cycles after ``rst_n`` rises, with
+  ``spi_cs_n`` high until then. One whose ``spi_cs_n`` falls earlier is taken
+  whole or ignored whole, never in part, and one under way when ``rst_n``
+  rises is ignored.
 - ``spi_cs_n`` high resets the SPI shift logic, so every transaction starts
   clean.
 - A register write and a hardware update of the same register in one cycle:
-  the SPI write wins for RW fields; for W1C bits, a bit set by hardware in the
-  same cycle as its clearing write stays set.
+  the SPI write wins for RW fields, and a W1C bit set by hardware in the cycle
+  of its clearing write stays set. A pixel dropped in the cycle of the write
+  that clears ``DROP_COUNT`` is counted after the clear, and a frame discarded
+  in the cycle of the write that clears ``ERRORS`` leaves ``discarded`` at 1
+  and ``discard_count`` at 1.
 
 Ordering
 --------
@@ -515,6 +548,11 @@ Ordering
   accepted while the matcher is idle.
 - Pose writes and commits can come at any time; the rule above decides which
   frame a commit applies to.
+- ``HARRIS_THRESHOLD``, ``VAR_FLOOR`` and ``SCORE_MIN`` can be written at any
+  time and read back at once, but the matcher takes them when a camera frame
+  is accepted, so every tile and landmark of a frame is judged with one value
+  of each. A write applies from the next camera frame accepted after it, and
+  one in the cycle of an acceptance from the frame after that.
 - Patch capture and the correlator share the template store; capture wins and
   the correlator waits one cycle. The outcome does not change.
 - The correlator starts a landmark only once its window is complete and its

@@ -404,8 +404,13 @@ the wrong phase, and timing analysis would not see it.
 synchronizer in clk and in pix_clk; the result and monitor domains release from
 the core reset through their own synchronizers. The SPI shift logic has no
 synchronizer, since spi_sclk is idle while spi_cs_n is high. It is held in reset
-while spi_cs_n is high, and after a chip reset until spi_cs_n has been seen high
-by clk, so the first transaction after reset starts at a clean chip-select edge.
+while spi_cs_n is high, and after a chip reset until clk arms it. The arming flop
+takes spi_cs_n through a synchronizer that runs through the core reset, so it
+comes out of the reset armed if chip select was high two clk edges before. Its
+sample is two edges old, so for two edges after it is armed a low chip select
+disarms it again. A transaction that began before the arming is then back in
+reset within two clk cycles, too soon for a command byte, and is ignored whole,
+while one that begins after it starts at a clean chip-select edge.
 
 In ``shift`` mode test_mode is 1 and clk runs at 25 MHz; the test clock muxes
 put the pix_clk, spi_sclk, res_phase_clk and mon_clk domains on clk, scan_en
@@ -426,10 +431,10 @@ Crossings:
      - Scheme
    * - pix_clk FIFO write pointer (Gray, 5 bits)
      - clk
-     - two-stage synchronizer, bounded at 8.0 ns
+     - two-stage synchronizer, bounded at 7.0 ns
    * - clk FIFO read pointer (Gray, 5 bits)
      - pix_clk
-     - two-stage synchronizer, bounded at 8.0 ns
+     - two-stage synchronizer, bounded at 7.0 ns
    * - FIFO words (16 x 14 bits, pix_clk)
      - clk
      - held data, read behind the synchronized write pointer
