@@ -16,7 +16,7 @@ TEST         ?= $(SIM_TESTS)
 SIM_FLAGS    := --binary --timing -j $(SIM_JOBS) --top-module kauri_tb \
                 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-ASSIGNIN
 
-.PHONY: bench bench-build bench-poppy scan_sim scan_sim_selftest xcheck xcheck_selftest
+.PHONY: bench bench-build bench-poppy directed_bench scan_sim scan_sim_selftest xcheck xcheck_selftest
 
 $(SIM_DIR)/files.f: $(TB_DIR)/kauri_tb.f $(RTL_FILES)
 	@mkdir -p $(SIM_DIR)
@@ -46,6 +46,47 @@ bench: $(SIM_BINARY)
 	        printf 'PASS %-11s %6.2f s\n' $$test $$seconds; passed=$$((passed + 1)); \
 	    else \
 	        printf 'FAIL %-11s %6.2f s (exit %d)\n' $$test $$seconds $$status; \
+	        grep -E 'ERROR|%Error|Assertion' $$log | head -n 5; \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	$(MAKE) --no-print-directory directed_bench || failed=$$((failed + 1)); \
+	[ $$failed -eq 0 ]
+
+# Directed tests of resets, SPI and threshold writes in their own testbench,
+# built once for each RTL_DIR, because its file list is rewritten when it changes
+DIRECTED_DIR    ?= $(SIM_DIR)/directed
+DIRECTED_BINARY := $(DIRECTED_DIR)/obj/Vdirected_tb
+DIRECTED_TESTS  := frame_at_reset spi_after_reset threshold_write
+DIRECTED_TEST   ?= $(DIRECTED_TESTS)
+DIRECTED_FLAGS  := $(subst --top-module kauri_tb,--top-module directed_tb,$(SIM_FLAGS))
+
+$(DIRECTED_DIR)/files.f: FORCE
+	@mkdir -p $(@D)
+	@{ sed 's|^tb/|$(TB_DIR)/|' $(TB_DIR)/directed_tb.f; for f in $(RTL_FILES); do echo $$f; done; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(DIRECTED_BINARY): $(DIRECTED_DIR)/files.f $(TB_DIR)/directed_tb.sv views/analog_monitor.v $(RTL_FILES)
+	@rm -rf $(DIRECTED_DIR)/obj
+	@echo "Building the directed testbench"
+	@verilator $(DIRECTED_FLAGS) -Mdir $(DIRECTED_DIR)/obj -f $(DIRECTED_DIR)/files.f > $(DIRECTED_DIR)/build.log 2>&1 \
+	    || { grep -E '%Error' $(DIRECTED_DIR)/build.log | head -20; echo "directed testbench build failed, see $(DIRECTED_DIR)/build.log"; exit 1; }
+
+# Passes and fails as bench does
+directed_bench: $(DIRECTED_BINARY)
+	@passed=0; failed=0; \
+	for test in $(DIRECTED_TEST); do \
+	    log=$(DIRECTED_DIR)/$$test.log; \
+	    start=$$(date +%s.%N); \
+	    timeout $(SIM_TIMEOUT) $(DIRECTED_BINARY) +test=$$test +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	    status=$$?; \
+	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	    last=$$(grep -v '^- ' $$log | tail -n 1); \
+	    if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	        printf 'PASS %-15s %6.2f s\n' $$test $$seconds; passed=$$((passed + 1)); \
+	    else \
+	        printf 'FAIL %-15s %6.2f s (exit %d)\n' $$test $$seconds $$status; \
 	        grep -E 'ERROR|%Error|Assertion' $$log | head -n 5; \
 	        failed=$$((failed + 1)); \
 	    fi; \
