@@ -70,7 +70,7 @@ POWER_SOURCES_DEF ?= $(OUT)/3_place.def
 check_power_sources: $(POWER_SOURCES_DEF)
 	scripts/power_sources.py --check $< $(SIGNOFF_COMMON)
 
-ci: ci-function directed_bench unit_bench unit_bench_selftest bench_selftest place equiv ci-early check_floorplan check_floorplan_selftest \
+ci: ci-function directed_bench directed_bench_133 unit_bench unit_bench_selftest bench_selftest place equiv ci-early check_floorplan check_floorplan_selftest \
     check_power_sources ci-pads xcheck scan_sim scan_sim_selftest
 	@echo "ci: every step passed"
 
@@ -78,6 +78,12 @@ ci: ci-function directed_bench unit_bench unit_bench_selftest bench_selftest pla
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-function
 	signoff run $(SIGNOFF_CONFIG_133) --only design,bench --out $(BUILD)/signoff/ci-function-133
+
+# The directed tests again at the 133 MHz grade's clock
+.PHONY: directed_bench_133
+
+directed_bench_133:
+	$(MAKE) --no-print-directory directed_bench SIM_PERIOD=$(GRADE_PERIOD_133)
 
 # The pad list against the placed layout, whose pads are the final ones
 ci-pads: $(OUT)/3_place.def

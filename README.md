@@ -83,7 +83,7 @@ machine's `signoff` command, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off's lock, design, bench, mutant and coverage checks, design and bench again at the 133 MHz grade's clock, the directed tests, the regfile unit bench and its bad case, the SRAM activity probes against two RTL copies that read a macro while idle, synthesis, floorplan and placement with the spare cells, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout at both grades, the floorplan check, the supply feed points and the pad list against the layout, the four-state reset check and the scan shift through every chain, each check with its bad input |
+| `make ci` | the test command: the sign-off's lock, design, bench, mutant and coverage checks, design and bench again at the 133 MHz grade's clock, the directed tests at both grades' clocks, the regfile unit bench and its bad case, the SRAM activity probes against two RTL copies that read a macro while idle, synthesis, floorplan and placement with the spare cells, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout at both grades, the floorplan check, the supply feed points and the pad list against the layout, the four-state reset check and the scan shift through every chain, each check with its bad input |
 | `make bench` | every testbench run in the simulator, with the SRAM activity probes, then the directed tests; `make bench TEST=workload` one of the chip tests and the directed tests |
 | `make directed_bench` | the directed tests alone: a frame under way at the release of `rst_n`, the first SPI transaction after reset, and threshold writes during a frame; `DIRECTED_TEST=spi_after_reset` one of them |
 | `make synth`, `make floorplan`, `make place` | the flow's stages into `build/kauri_trn/` |
