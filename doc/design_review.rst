@@ -44,9 +44,12 @@ sign-off steps recorded in ``runs/``.
        turn a read into a write.
      - serious
      - No synchronizer on spi_sclk; the shift logic is reset while spi_cs_n
-       is high, and after a chip reset until spi_cs_n has been seen high.
-     - resets (transaction straight after rst_n rises, after a cs_n high
-       period, rst_n released mid-transaction)
+       is high, and after a chip reset until clk arms it on a chip select seen
+       high, which a low chip select in the next two clk edges undoes.
+     - spi_after_reset of the directed testbench (first read of ID three clk
+       cycles after rst_n rises, at 16 phases of the release and three sclk
+       leads, at both grades); resets (after a cs_n high period, rst_n
+       released mid-transaction)
    * - 4
      - A pixel receiver soft reset zeroed the write pointer while the read
        side stayed, so stale entries were replayed with their markers; a
@@ -555,3 +558,68 @@ runs are runs/020 to runs/024.
        A metal-only change clears the mark on the cells that it uses.
      - Floorplan check counts every kind in every group on the final layout
        (runs/024)
+
+Release 1.5 review: RTL repairs
+-------------------------------
+
+Three defects of release 1.4 were each reached with legal input, and the
+crossing check passed the SPI reset on a reason that the RTL did not ensure.
+Each test is in the directed testbench (``tb/directed_tb.sv``, run by ``make
+bench`` and by CI at both grades' clocks), fails on the release 1.4 RTL and
+passes on the repaired one. The layout is runs/025 and its sign-off runs/026.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - #
+     - Case
+     - Severity
+     - What was done
+     - Test or run
+   * - 41
+     - A camera frame under way when rst_n is released was taken as a new
+       one, since the receiver's pix_fv samples left reset low: 32 results
+       for a frame whose rise the chip never saw, or with map_sel high the
+       rest of the frame written into the map.
+     - serious
+     - pix_fv is sampled through the reset and fv_last leaves reset high, so
+       a rise needs a low sample from the last falling pix_clk edge before
+       the release or later; a rise sampled on the first falling edge after
+       the release is still accepted.
+     - frame_at_reset: rst_n low for 20 to 220 ns in four frames, map_sel low
+       and high; no result, frame count 0, the map unchanged (the next frame
+       equals the model's); four frames that rise just after the release
+       are accepted
+   * - 42
+     - The first SPI transaction three clk cycles after rst_n was misframed:
+       the SPI logic was armed on a chip select sample two edges old, after
+       the first spi_sclk edge (2 of 16 release phases at 120 MHz).
+     - serious
+     - The chip-select synchronizer runs through the core reset, the arming
+       flop leaves reset from the chip select seen then, and a low chip
+       select in the two clk edges after arming disarms it, so a transaction
+       that began before arming is ignored whole.
+     - spi_after_reset: 48 first reads of ID at 3 cycles; writes whose chip
+       select falls before or up to one cycle after the release are ignored,
+       and those at one to three cycles taken whole or ignored whole
+   * - 43
+     - HARRIS_THRESHOLD, VAR_FLOOR and SCORE_MIN were compared live, so a
+       write during a frame judged a tile or landmark with two values.
+     - serious
+     - The matcher uses copies of the three taken when a camera frame is
+       accepted, as the pose is; the interface states when a write applies
+       (Ordering).
+     - threshold_write: VAR_FLOOR written 4 to 16 us after band 0's last
+       row, HARRIS_THRESHOLD at four rows of band 0; every result equals the
+       old value's, and the next frame the new value's
+   * - 44
+     - The SPI reset's crossing was waived as scheme other on the reason that
+       spi_armed rose only while spi_cs_n was high, which finding 42 shows
+       false.
+     - serious
+     - The reason states what the repaired RTL guarantees: a release that
+       finds a transaction under way ends within two clk cycles, before a
+       second spi_sclk edge, and the transaction is ignored whole.
+     - ``crossings`` at both grades on the new layout (runs/026), on that
+       reason; spi_after_reset for the behaviour
