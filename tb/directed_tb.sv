@@ -13,6 +13,7 @@ module directed_tb;
     localparam logic [6:0] VAR_FLOOR        = 7'h06;
     localparam logic [6:0] SCORE_MIN        = 7'h07;
     localparam logic [6:0] POSE_COMMIT      = 7'h08;
+    localparam logic [6:0] ERRORS           = 7'h09;
     localparam logic [6:0] DROP_COUNT       = 7'h0A;
     localparam logic [6:0] POSE_H0          = 7'h10;
 
@@ -570,6 +571,45 @@ module directed_tb;
         expect_frame_count(1, {what, ", afterwards"});
     endtask
 
+    // A one-line frame whose pix_fv rises rise_after ns after the first
+    // rising pix_clk edge after rst_n rises, so that the last falling edge
+    // before the receiver leaves reset already samples it high. The frame is
+    // under way at the release and must be ignored, without a discard, and
+    // the next frame is frame 1.
+    task automatic frame_before_release(input real phase, input real rise_after, input string what);
+        int mark;
+        logic arrived;
+        load_frame("traffic", 3);
+        rst_n = 1'b0;
+        #(100.0);
+        @(posedge pix_clk);
+        #(phase);
+        rst_n = 1'b1;
+        @(posedge pix_clk);
+        #(rise_after);
+        pix_fv = 1'b1;
+        map_sel = 1'b0;
+        mark = results_received;
+        drive_opened = 1'b1;
+        send_frame(1'b0);
+        drive_opened = 1'b0;
+        #(100000.0);
+        if (results_received != mark)
+            fail($sformatf("%s: %0d results from a frame under way at the release, first %s", what,
+                           results_received - mark, describe(result_word[mark])));
+        else
+            $display("%s: ignored", what);
+        expect_frame_count(0, {what, ", after the ignored frame"});
+        expect_reg(ERRORS, 32'd0, 32'hFFFF_FFFF, {what, ", after the ignored frame"});
+
+        // pix_fv falls and rises again
+        mark = results_received;
+        send_frame(1'b0);
+        wait_results(mark + 32, 100.0, {what, ", the frame after"}, arrived);
+        check_short_results(mark, 1, {what, ", the frame after"});
+        expect_frame_count(1, {what, ", after the frame after"});
+    endtask
+
     task automatic run_frame_at_reset();
         bring_up();
         send_map("workload");
@@ -585,6 +625,12 @@ module directed_tb;
         frame_at_release(0.1, 6.0, "release 0.1 ns after pix_clk, pix_fv 1 ns after the falling edge");
         frame_at_release(7.0, 1.0, "release 7 ns after pix_clk, pix_fv 1 ns after the second edge");
         frame_at_release(7.0, 6.0, "release 7 ns after pix_clk, pix_fv 1 ns after the falling edge");
+
+        // Frames that start while the receiver is still held
+        frame_before_release(0.1, 1.0, "release 0.1 ns after pix_clk, pix_fv 1 ns after the first edge");
+        frame_before_release(0.1, 4.0, "release 0.1 ns after pix_clk, pix_fv 4 ns after the first edge");
+        frame_before_release(7.0, 1.0, "release 7 ns after pix_clk, pix_fv 1 ns after the first edge");
+        frame_before_release(7.0, 4.0, "release 7 ns after pix_clk, pix_fv 4 ns after the first edge");
     endtask
 
     // SPI after reset
