@@ -159,6 +159,51 @@ module directed_tb;
         #(100.0);
     endtask
 
+    // SRAM accesses, counted by the probes bound at the end of this file.
+    // Macros are numbered as in the chip testbench: map banks 0 to 3, line
+    // buffer lanes, template halves, window buffers.
+    localparam int SRAM_MACROS = 12;
+    localparam int WINDOW_BUFFER = 10;
+
+    string  sram_name [SRAM_MACROS] = '{
+        "map bank 0", "map bank 1", "map bank 2", "map bank 3",
+        "line buffer lane 0", "line buffer lane 1", "line buffer lane 2", "line buffer lane 3",
+        "template half 0", "template half 1", "window buffer 0", "window buffer 1"
+    };
+    int     sram_probes = 0;
+    longint sram_reads [SRAM_MACROS];
+    longint sram_writes [SRAM_MACROS];
+    longint idle_accesses [SRAM_MACROS];
+    longint idle_marked [SRAM_MACROS];
+    real    window_write_first = -1.0;
+    real    window_write_last = -1.0;
+
+    // STATUS.busy is taken inside the chip, because a register read cannot
+    // place the start of idle to the cycle. It is sampled on the falling clk
+    // edge, so that a probe sees the state of the cycle that ends at its edge.
+    logic matcher_idle_before_edge = 1'b0;
+
+    always @(negedge clk)
+        matcher_idle_before_edge = dut.u_core.u_regfile.matcher_idle;
+
+    function automatic void mark_idle_accesses();
+        for (int k = 0; k < SRAM_MACROS; k++)
+            idle_marked[k] = idle_accesses[k];
+    endfunction
+
+    function automatic longint idle_accesses_since();
+        longint total = 0;
+        if (sram_probes != 16)
+            fail($sformatf("%0d SRAM probes found their macro, expected 16", sram_probes));
+        for (int k = 0; k < SRAM_MACROS; k++)
+            total = total + idle_accesses[k] - idle_marked[k];
+        return total;
+    endfunction
+
+    function automatic longint window_writes();
+        return sram_writes[WINDOW_BUFFER] + sram_writes[WINDOW_BUFFER + 1];
+    endfunction
+
     // SPI host, mode 0 at 20 MHz: one process drives every transaction, so
     // that the many call sites stay small. spi_lead is the time from the
     // fall of spi_cs_n to the first rising spi_sclk edge.
@@ -898,6 +943,119 @@ module directed_tb;
         $display("HARRIS_THRESHOLD written at rows 20, 43, 66 and 90, old (o), new (n) or neither (x): %s", outcome);
     endtask
 
+    // Matcher reset while a window is written
+
+    // One 128-row frame of the traffic case with CONTROL.matcher_reset set
+    // after_ns after the end of row 127 and cleared 1 us later. Nothing may
+    // come of the frame, no SRAM may be enabled once the reset has made the
+    // matcher idle, and the next frame must give the expected results.
+    // written is the number of window words written before the reset.
+    int camera_frames = 0;
+
+    task automatic matcher_reset_trial(input real after_ns, input longint full_fill, input string what,
+                                       output longint written);
+        int mark;
+        longint writes_before;
+        logic arrived;
+        real lead;
+        real landed;
+        mark = results_received;
+        writes_before = window_writes();
+        mark_idle_accesses();
+        camera_frames = camera_frames + 1;
+
+        // The write starts in row 120, since the fill begins sooner after
+        // row 127 than a write takes
+        fork
+            send_frame(1'b0, 128);
+            begin
+                wait (current_row >= 120);
+                lead = 0.0;
+                for (int r = 120; r < 128; r++)
+                    lead = lead + 10.0 * (frame_length[r] + LINE_GAP);
+                #(lead + after_ns - FORTIETH_EDGE);
+                landed = $realtime + FORTIETH_EDGE;
+                reg_write(CONTROL, 32'd1, 0.0);
+            end
+        join
+        written = window_writes() - writes_before;
+        if (landed - row_end_time[127] - after_ns > 0.5 || landed - row_end_time[127] - after_ns < -0.5)
+            fail($sformatf("%s: the write landed %0.3f us after row 127", what, (landed - row_end_time[127]) / 1000.0));
+        #(1000.0);
+        expect_reg(STATUS, 32'd0, 32'h0000_0005, {what, ", under the reset"});
+        reg_write(CONTROL, 32'd0);
+        #(20000.0);
+        if (results_received != mark)
+            fail($sformatf("%s: %0d results from the frame the reset dropped, first %s", what,
+                           results_received - mark, describe(result_word[mark])));
+        if (written == 0 || written >= full_fill)
+            fail($sformatf("%s: %0d window words written before the reset, so it did not land in the fill",
+                           what, written));
+        if (idle_accesses_since() != 0) begin
+            fail($sformatf("%s: %0d SRAM accesses while the matcher was idle", what, idle_accesses_since()));
+            for (int k = 0; k < SRAM_MACROS; k++)
+                if (idle_accesses[k] != idle_marked[k])
+                    $display("  %s: %0d", sram_name[k], idle_accesses[k] - idle_marked[k]);
+        end
+
+        // The next frame
+        mark = results_received;
+        mark_idle_accesses();
+        camera_frames = camera_frames + 1;
+        send_frame(1'b0, 128);
+        wait_results(mark + 32, 1000.0, {what, ", the frame after"}, arrived);
+        check_results(mark, camera_frames, {what, ", the frame after"});
+        expect_frame_count(camera_frames, {what, ", after the frame after"});
+    endtask
+
+    task automatic run_matcher_reset_fill();
+        int mark;
+        logic arrived;
+        longint writes_before;
+        longint full_fill;
+        longint written;
+        real fill_start;
+        real fill_end;
+        string outcome;
+        bring_up();
+        send_map("traffic");
+        set_pose("traffic", 1);
+        load_frame("traffic", 1);
+        load_expected("traffic", 1);
+
+        // A frame without a reset places the window writes after row 127
+        mark = results_received;
+        writes_before = window_writes();
+        window_write_first = -1.0;
+        camera_frames = camera_frames + 1;
+        send_frame(1'b0, 128);
+        wait_results(mark + 32, 1000.0, "frame without a reset", arrived);
+        check_results(mark, camera_frames, "frame without a reset");
+        full_fill = window_writes() - writes_before;
+        fill_start = window_write_first - row_end_time[127];
+        fill_end = window_write_last - row_end_time[127];
+        $display("frame without a reset: %0d window words written from %0.3f to %0.3f us after row 127", full_fill,
+                 fill_start / 1000.0, fill_end / 1000.0);
+        if (full_fill == 0 || window_write_first < 0.0)
+            fail("frame without a reset writes no window, so no reset can land in a fill");
+
+        // Resets landing on successive cycles early in the fill, and near its end
+        outcome = "";
+        for (int k = 0; k < 16; k++) begin
+            matcher_reset_trial(fill_start + k * 1.25 * clk_period, full_fill,
+                                $sformatf("matcher reset %0.3f us after row 127", (fill_start + k * 1.25 * clk_period) / 1000.0),
+                                written);
+            outcome = {outcome, $sformatf(" %0d", written)};
+        end
+        for (int k = 0; k < 8; k++) begin
+            matcher_reset_trial(fill_end - 300.0 - k * 1.25 * clk_period, full_fill,
+                                $sformatf("matcher reset %0.3f us after row 127", (fill_end - 300.0 - k * 1.25 * clk_period) / 1000.0),
+                                written);
+            outcome = {outcome, $sformatf(" %0d", written)};
+        end
+        $display("matcher reset in the fill, window words written before it:%s", outcome);
+    endtask
+
     // Run selection
 
     function automatic real run_budget_us(input string name);
@@ -905,6 +1063,7 @@ module directed_tb;
             "frame_at_reset": return 40000.0;
             "spi_after_reset": return 30000.0;
             "threshold_write": return 20000.0;
+            "matcher_reset_fill": return 20000.0;
             default: return 100.0;
         endcase
     endfunction
@@ -926,6 +1085,7 @@ module directed_tb;
             "frame_at_reset": run_frame_at_reset();
             "spi_after_reset": run_spi_after_reset();
             "threshold_write": run_threshold_write();
+            "matcher_reset_fill": run_matcher_reset_fill();
             default: fail($sformatf("no test named %s", test_name));
         endcase
         #(1000.0);
@@ -939,3 +1099,59 @@ module directed_tb;
     end
 
 endmodule
+
+// SRAM access probe, bound to the kit's macros. The macro is found by its
+// wrapper's name in the instance path. An access is a rising clock edge with
+// the macro enabled, and an unknown enable counts as one.
+module directed_sram_probe (
+    input wire clk,
+    input wire enable,
+    input wire write
+);
+
+    localparam int MACROS = 12;
+
+    string wrapper [MACROS] = '{
+        "u_map_store.u_bank_0", "u_map_store.u_bank_1", "u_map_store.u_bank_2", "u_map_store.u_bank_3",
+        "u_line_buffer.u_lane_0", "u_line_buffer.u_lane_1", "u_line_buffer.u_lane_2", "u_line_buffer.u_lane_3",
+        "u_template_store.u_half_0", "u_template_store.u_half_1",
+        "u_window_store.u_buffer_0", "u_window_store.u_buffer_1"
+    };
+
+    int index = -1;
+
+    function automatic int macro_index(input string path);
+        for (int k = 0; k < MACROS; k++)
+            for (int start = 0; start + wrapper[k].len() <= path.len(); start++)
+                if (path.substr(start, start + wrapper[k].len() - 1) == wrapper[k])
+                    return k;
+        return -1;
+    endfunction
+
+    initial begin
+        index = macro_index($sformatf("%m"));
+        if (index >= 0)
+            directed_tb.sram_probes = directed_tb.sram_probes + 1;
+    end
+
+    always @(posedge clk)
+        if (index >= 0 && enable !== 1'b0) begin
+            if (write !== 1'b0) begin
+                directed_tb.sram_writes[index] = directed_tb.sram_writes[index] + 1;
+                if (index >= directed_tb.WINDOW_BUFFER) begin
+                    if (directed_tb.window_write_first < 0.0)
+                        directed_tb.window_write_first = $realtime;
+                    directed_tb.window_write_last = $realtime;
+                end
+            end else
+                directed_tb.sram_reads[index] = directed_tb.sram_reads[index] + 1;
+            if (directed_tb.matcher_idle_before_edge)
+                directed_tb.idle_accesses[index] = directed_tb.idle_accesses[index] + 1;
+        end
+
+endmodule
+
+bind RM_IHPSG13_1P_512x64_c2_bm_bist directed_sram_probe u_access (.clk(A_CLK), .enable(A_MEN), .write(A_WEN));
+bind RM_IHPSG13_1P_256x32_c2_bm_bist directed_sram_probe u_access (.clk(A_CLK), .enable(A_MEN), .write(A_WEN));
+bind RM_IHPSG13_2P_512x32_c2_bm_bist directed_sram_probe u_write_access (.clk(A_CLK), .enable(A_MEN), .write(1'b1));
+bind RM_IHPSG13_2P_512x32_c2_bm_bist directed_sram_probe u_read_access (.clk(B_CLK), .enable(B_MEN), .write(1'b0));
