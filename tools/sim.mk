@@ -58,7 +58,7 @@ bench: $(SIM_BINARY)
 # built once for each RTL_DIR, because its file list is rewritten when it changes
 DIRECTED_DIR    ?= $(SIM_DIR)/directed
 DIRECTED_BINARY := $(DIRECTED_DIR)/obj/Vdirected_tb
-DIRECTED_TESTS  := frame_at_reset spi_after_reset threshold_write
+DIRECTED_TESTS  := frame_at_reset spi_after_reset threshold_write matcher_reset_fill
 DIRECTED_TEST   ?= $(DIRECTED_TESTS)
 DIRECTED_FLAGS  := $(subst --top-module kauri_tb,--top-module directed_tb,$(SIM_FLAGS))
 
