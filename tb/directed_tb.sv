@@ -193,8 +193,6 @@ module directed_tb;
 
     function automatic longint idle_accesses_since();
         longint total = 0;
-        if (sram_probes != 16)
-            fail($sformatf("%0d SRAM probes found their macro, expected 16", sram_probes));
         for (int k = 0; k < SRAM_MACROS; k++)
             total = total + idle_accesses[k] - idle_marked[k];
         return total;
@@ -1018,6 +1016,10 @@ module directed_tb;
         real fill_end;
         string outcome;
         bring_up();
+        if (sram_probes != 16) begin
+            fail($sformatf("%0d SRAM probes found their macro, expected 16", sram_probes));
+            return;
+        end
         send_map("traffic");
         set_pose("traffic", 1);
         load_frame("traffic", 1);
@@ -1034,10 +1036,12 @@ module directed_tb;
         full_fill = window_writes() - writes_before;
         fill_start = window_write_first - row_end_time[127];
         fill_end = window_write_last - row_end_time[127];
+        if (full_fill == 0 || window_write_first < 0.0) begin
+            fail("frame without a reset writes no window, so no reset can land in a fill");
+            return;
+        end
         $display("frame without a reset: %0d window words written from %0.3f to %0.3f us after row 127", full_fill,
                  fill_start / 1000.0, fill_end / 1000.0);
-        if (full_fill == 0 || window_write_first < 0.0)
-            fail("frame without a reset writes no window, so no reset can land in a fill");
 
         // Resets landing on successive cycles early in the fill, and near its end
         outcome = "";
