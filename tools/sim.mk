@@ -94,6 +94,30 @@ directed_bench: $(DIRECTED_BINARY)
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# Each surviving mutant of the control draw that a directed test was written
+# for must fail that test, with the error the test gives for it
+DIRECTED_SELFTEST_DIR := $(SIM_DIR)/directed_selftest
+
+# mutation, test, error text
+define directed_rejects
+folder=$(DIRECTED_SELFTEST_DIR)/$(1); rm -rf $$folder; \
+tests/cases/control_mutant.sh rtl $$folder/rtl $(1) || exit 1; \
+if $(MAKE) --no-print-directory directed_bench RTL_DIR=$$folder/rtl SIM_DIR=$$folder DIRECTED_TEST=$(2) \
+        > $$folder/bench.log 2>&1; then \
+    echo "directed test $(2) passed an RTL with $(1)"; exit 1; \
+fi; \
+grep -q '^FAIL $(2) ' $$folder/bench.log && grep -q 'ERROR.*$(3)' $$folder/directed/$(2).log || \
+    { tail -n 5 $$folder/bench.log; echo "directed bench failed on $(1), but not in $(2) with $(3)"; exit 1; }; \
+grep -m 1 'ERROR.*$(3)' $$folder/directed/$(2).log
+endef
+
+.PHONY: directed_selftest
+
+directed_selftest:
+	@$(call directed_rejects,fv_last_unreset,frame_at_reset,results from a frame under way at the release)
+	@$(call directed_rejects,warp_clear_ignored,matcher_reset_fill,SRAM accesses while the matcher was idle)
+	@echo "directed tests rejected both mutants"
+
 # The SRAM activity probes stand in for the rule by which mutants that only
 # add SRAM reads while idle are set aside: a copy of the RTL with one such
 # read must fail the bench's idle check on that macro
