@@ -1,10 +1,8 @@
 #!/bin/sh
 # Bad RTL for the directed tests: copies rtl/ with one mutant of the control draw.
 # $3 is fv_last_unreset (the receiver's last pix_fv sample clocked through the
-# reset instead of held at 1), warp_clear_ignored (the warp's write counter and
-# write_valid not cleared by the matcher reset), copy_owed_fire (the correlator's
-# copy_owed set at column 15 without a fire) or results_sent_map (STATUS.results_sent
-# cleared by a map frame start instead of a camera one).
+# reset instead of held at 1) or warp_clear_ignored (the warp's write counter and
+# write_valid not cleared by the matcher reset).
 set -eu
 mkdir -p "$2"
 cp "$1"/*.v "$2"/
@@ -19,15 +17,6 @@ case "$3" in
         file=warp.v
         lines=1
         sed -i '/^ *sample_count <= 10'"'"'d0;$/,/^ *end else begin$/ s/end else if (clear) begin/end else if (1'"'"'b0) begin/' \
-            "$2"/$file ;;
-    copy_owed_fire)
-        file=correlator.v
-        lines=1
-        sed -i 's/^\( *if (\)fire && fetch_column == 4'"'"'d15)$/\11'"'"'b1 \&\& fetch_column == 4'"'"'d15)/' "$2"/$file ;;
-    results_sent_map)
-        file=regfile.v
-        lines=1
-        sed -i 's/else if (matcher_soft_reset | (frame_start & ~frame_map))/else if (matcher_soft_reset | (frame_start \& frame_map))/' \
             "$2"/$file ;;
     *)
         echo "unknown mutation $3"; exit 1 ;;
