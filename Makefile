@@ -48,7 +48,8 @@ include tools/handoff.mk
 clean:
 	rm -rf $(OUT) $(STAMPS)
 
-# Continuous integration: function checks at both grades, the directed tests,
+# Continuous integration: function checks at both grades, the directed tests
+# and the two mutants they must reject,
 # the counters' unit bench, the flow through global placement, equivalence of the placed netlist, early sign-off, the floorplan
 # rules, the supply feed points and the pad list against the layout, the
 # four-state reset check and the scan shift through every chain
@@ -70,7 +71,7 @@ POWER_SOURCES_DEF ?= $(OUT)/3_place.def
 check_power_sources: $(POWER_SOURCES_DEF)
 	scripts/power_sources.py --check $< $(SIGNOFF_COMMON)
 
-ci: ci-function directed_bench directed_bench_133 unit_bench unit_bench_selftest bench_selftest place equiv ci-early check_floorplan check_floorplan_selftest \
+ci: ci-function directed_bench directed_bench_133 directed_selftest unit_bench unit_bench_selftest bench_selftest place equiv ci-early check_floorplan check_floorplan_selftest \
     check_power_sources ci-pads xcheck scan_sim scan_sim_selftest
 	@echo "ci: every step passed"
 

@@ -62,7 +62,7 @@ which runs each step are in `tools/README.rst`. The sign-off is the machine's
 | Folder | Contents |
 |---|---|
 | `rtl/` | the chip's Verilog, one module per file; `kauri_trn` is the top |
-| `tb/` | the self-checking chip testbench, the directed testbench of resets, SPI after reset and threshold writes, the regfile unit bench, the scan shift and four-state benches as release 1.2 froze them, and the list of open items (`tb/pending`) |
+| `tb/` | the self-checking chip testbench, the directed testbench of resets, SPI after reset, threshold writes and the matcher reset during a window fill, the regfile unit bench, the scan shift and four-state benches as release 1.2 froze them, and the list of open items (`tb/pending`) |
 | `model/` | the bit-accurate reference model and the test image generator |
 | `tests/cases/` | test images and expected results written by `model/gen_cases.py`, and the bad inputs of the project's own checks |
 | `constraints/` | `func.sdc` and `shift.sdc`, by clock and interface |
@@ -83,9 +83,10 @@ machine's `signoff` command, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off's lock, design, bench, mutant and coverage checks, design and bench again at the 133 MHz grade's clock, the directed tests at both grades' clocks, the regfile unit bench and its bad case, the SRAM activity probes against two RTL copies that read a macro while idle, synthesis, floorplan and placement with the spare cells, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout at both grades, the floorplan check, the supply feed points and the pad list against the layout, the four-state reset check and the scan shift through every chain, each check with its bad input |
+| `make ci` | the test command: the sign-off's lock, design, bench, mutant and coverage checks, design and bench again at the 133 MHz grade's clock, the directed tests at both grades' clocks and two RTL copies with surviving mutants that they must reject, the regfile unit bench and its bad case, the SRAM activity probes against two RTL copies that read a macro while idle, synthesis, floorplan and placement with the spare cells, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout at both grades, the floorplan check, the supply feed points and the pad list against the layout, the four-state reset check and the scan shift through every chain, each check with its bad input |
 | `make bench` | every testbench run in the simulator, with the SRAM activity probes, then the directed tests; `make bench TEST=workload` one of the chip tests and the directed tests |
-| `make directed_bench` | the directed tests alone: a frame under way at the release of `rst_n`, the first SPI transaction after reset, and threshold writes during a frame; `DIRECTED_TEST=spi_after_reset` one of them |
+| `make directed_bench` | the directed tests alone: a frame under way at the release of `rst_n`, the first SPI transaction after reset, threshold writes during a frame, and the matcher reset during a window fill with no SRAM access once the matcher is idle; `DIRECTED_TEST=spi_after_reset` one of them |
+| `make directed_selftest` | the directed testbench on RTL copies with the unreset `fv_last` of the pixel receiver and the warp write counter that ignores the matcher reset, which `frame_at_reset` and `matcher_reset_fill` must fail |
 | `make synth`, `make floorplan`, `make place` | the flow's stages into `build/kauri_trn/` |
 | `make equiv` | equivalence of the placed netlist with the RTL |
 | `make cts`, `make route`, `make final`, `make gds` | clock trees and their balance, routing, the final-stage ECO and fill cells, the GDS with seal ring and fill |
