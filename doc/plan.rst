@@ -514,10 +514,14 @@ Data and clock pass the same kind of pad, and a falling input takes the same
 0.8 ns as the clock's falling edge, so the pads cancel. With the scan flop's
 0.2 to 0.34 ns setup, the setup slack is about -0.18 + 0.95 T - 1.05 w for a
 capture tree of delay T and a data wire of delay w, which fails for a small
-tree. The capture clock is given a deliberate delay of about 2 ns, which puts
-sampling near the middle of the window: about 1.7 ns of setup and 3.6 ns of
-hold slack at slow, with insertion near 2.8 ns against 3.5 ns. The capture
-flops sit at the west pads.
+tree. The clock tree stage moves the eleven capture flops into one cluster
+inside the core beside the pix_clk pad, so that their clock has next to no
+skew, and gives their clock a delay cell, which puts sampling near the middle
+of the window. The pads' wires to the cluster are data, up to about 0.8 mm
+from the outer pads, and they are the w of the budget. On the layout of run
+025 the capture insertion was 2.45 ns against 3.5 ns, and the slow corner left
+1.23 ns of setup at pix_data[0], 0.7 mm below the cluster (about 0.9 ns of
+wire by the formula), and 3.64 ns of hold.
 
 **Result port.** The port registers run on res_phase_clk, which rises 4.17 ns
 after res_clk, so the default timing pair is the real one: 12.5 ns for setup
@@ -628,7 +632,8 @@ are at least 20 um.
      - Arrangement
    * - Pixel strip
      - x 0 to 130, full height
-     - receiver capture flops at the west pads, no macros
+     - the west pads' wires to the receiver's capture cluster beside the
+       pix_clk pad, no macros
    * - Map banks
      - x 150 to 1,780, y 0 to 533
      - 2 x 2, bottom row mirrored with pins up, top row pins down, a 150 um
