@@ -1,6 +1,63 @@
 Kauri-TRN releases
 ==================
 
+Release 1.5
+-----------
+
+Release 1.5 repairs three defects of the RTL that legal input reached, and
+lays the chip out once more from the repaired RTL with the release 1.4 flow.
+Pads, pin order, outline, macro places and the spare groups are release 1.4's.
+The final stage ECO puts two more delay cells ahead of the pixel reset
+synchronizer's second stage and one pose shadow bit (runs/025).
+
+At the pins and registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - 
+     - Release 1.4
+     - Release 1.5
+   * - Camera frame under way when ``rst_n`` rises
+     - taken as a new frame from the first high sample of ``pix_fv``: results
+       for a frame whose rise was never seen, or with ``map_sel`` high the
+       rest of the frame written into the map
+     - ignored until ``pix_fv`` falls and rises again; a rise sampled on the
+       first falling ``pix_clk`` edge after the receiver leaves reset is still
+       accepted
+   * - First SPI transaction after ``rst_n``
+     - could be misframed when ``spi_cs_n`` fell three ``clk`` cycles after
+       ``rst_n`` rose, and a read taken as a write
+     - may start three ``clk`` cycles after ``rst_n`` rises; one that starts
+       earlier is taken whole or ignored whole
+   * - ``HARRIS_THRESHOLD``, ``VAR_FLOOR``, ``SCORE_MIN``
+     - compared as they stood, so a write during a frame applied mid-tile
+     - taken when a camera frame is accepted; a write applies from the next
+       camera frame, and reads back at once
+   * - ``ID``, other registers, pins, pads, port timing
+     - 
+     - unchanged (``ID`` 0x4B54_0C02)
+
+The commits:
+
+- Layout: the RTL of afbb91b with the flow settings of 242e9db, signed off from
+  a clean clone of fda3ac3 (run 026).
+- Record: db90fb7 (``runs/signoff.csv``, rows ``kauri_trn`` and
+  ``kauri_trn_133``).
+
+What is signed off: at 120 MHz (``signoff/kauri_trn.toml``, extra rules on)
+SIGNOFF OPEN with 28 checks passed and only the mutant bar's 'tool:' row open
+(25 of 30 against 26), power 103.61 mW against 105; at 133 MHz SIGNOFF OPEN
+with 25 passed, open the locked monitor test at 7.5 ns and the runs that stop
+on it, power 107.6 mW. The release runs (``--release``) were not run on this
+layout. The directed tests of the three repairs and of two mutant survivors
+pass at both grades' clocks, and CI runs them.
+
+The release 1.3 ECO's scripts, patches and configurations stand in ``eco/``,
+outside the build and CI; they run at commit 89966f2. Release 1.4 stays
+buildable from its commit 3681d9c.
+
 Release 1.4
 -----------
 

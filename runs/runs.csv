@@ -29,3 +29,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 022-first-layouts,2026-12-23,466413f,final,0.328,,0.018,0,,,"first full layouts of the new base with spares, new fill and pad straps: func recovery into the pixel reset synchronizer -0.488 ns with the release 1.3 chain (dropped), setup at 7.5 ns -0.010 ns on correlator to normalizer (normalizer held to 0.2 ns, then +0.328 ns), removal in shift -0.172 ns (two ECO cells); power 101.98 mW with spares against 101.16 without; 133 MHz figures of the last layout"
 023-extra-rules,2026-12-23,eb82f1d,gds,,,,0,0,,"signoff --only drc with the extra rules on the first GDS of the new base: PASS 3/3 in 2838 s; GFil.j 92,676 to 0, Slt.c.TM2 23 to 0; 851 Pad.fR markers inside the kit's pad cells not counted, as in release 1.3"
 024-new-base-signoff,2026-12-23,3681d9c,signoff,0.328,0,0.018,0,0,1019600,"whole sign-off of the new base from a clean clone with --record: 120 MHz SIGNOFF OPEN 28 passed (mutants tool: row alone; drc with extra rules, goals with power 102.69 mW pass), 133 MHz SIGNOFF OPEN 25 passed (locked monitor test rows), power 106.58 mW; own checks pass"
+025-repaired-rtl-layout,2026-12-24,242e9db,final,0.061,0,0.005,0,0,1029390,"layout of the repaired RTL (82 new flops): first layout missed removal at the pixel reset synchronizer's stage2 (-0.144 ns) and hold at g_shadow[8].word[10] (-0.008 ns) in shift at fast; two ECO delay cells, then slack/clocks/electrical pass at both grades; setup +0.061 ns at 7.5 ns, +0.421 ns at 8.333 ns"
+026-release-1.5-signoff,2026-12-24,fda3ac3,signoff,0.061,0,0.005,0,0,1029390,"whole sign-off of release 1.5 from a clean clone with --record: 120 MHz SIGNOFF OPEN 28 passed (mutants tool: row alone, 25/30 and 16/20), 133 MHz SIGNOFF OPEN 25 passed (locked monitor test rows), power 103.61 and 107.6 mW; own checks pass"

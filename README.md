@@ -13,45 +13,61 @@ a black-box temperature and supply monitor and a 60-pad ring.
 
 ![Final layout: pad ring, twelve SRAMs, the monitor at the south-east, the routed core](doc/layout.png)
 
-**Status: not signed off, the mutant bar alone open at 120 MHz.** Release 1.4 is
-a new base for production: the release 1.3 function in the RTL, the kit's whole
-design-rule deck, 47 groups of spare cells for metal-only changes, and power
-within the 105 mW budget. `make signoff` from a clean checkout rebuilds it and
-signs off both grades (run 024, clean clone of 3681d9c, record ba37956).
+**Status: not signed off, the mutant bar alone open at 120 MHz.** Release 1.5 repairs three
+RTL defects (a camera frame under way at the `rst_n` release, the first SPI
+transaction after reset, threshold writes during a frame), each with a test in
+the directed testbench, and is laid out once more from the repaired RTL with
+the release 1.4 flow. `make signoff` from a clean checkout rebuilds it and
+signs off both grades (run 026, clean clone of fda3ac3, record db90fb7).
 
 ## Targets
 
 | Target | Specification | 120 MHz grade | 133 MHz grade | Run |
 |---|---|---|---|---|
-| Core clock, setup at slow | 8.333 ns; the grade's 7.5 ns | +0.660 ns | +0.328 ns | run 024 |
-| Hold at fast and slow, both modes | 0 ns | +0.018 ns | +0.018 ns | run 024 |
-| Latency, last pixel to last result | 17,000 cycles | 14,564 | 14,561 | run 024 |
-| Throughput, lane cycles a landmark | 23,200 | 20,724 | 20,724 | run 024 |
-| Power at the workload | 105 mW at 120 MHz | 102.69 mW | 106.58 mW | run 024 |
-| clk insertion, spread | 3.5 ns; spread 1.0 ns (plan, Power plan) | 1.599 to 2.347 ns, 0.747 ns; result port registers 3.235 ns | the same layout | run 024 |
-| Static IR drop | 30 mV core, 24 mV monitor | passes; AVDD 2.36, AVSS 2.03 mV | the same | run 024 |
-| Utilization | 53% | 52.8% | the same | run 024 |
-| DRC with density and the kit's extra rules | clean | clean | main deck clean | runs 023, 024 |
-| LVS | clean | 27 of 27 | the same | run 024 |
-| Spare cells | about 40 groups of about 20 | 47 groups, 1,128 cells, 15,350 um2, 0.62 mW | the same | runs 020, 024 |
-| Scan chains | 8, full scan | 1,018 to 1,019 flops each, 14 lockup latches, all shift | the same | run 024 |
-| Mutants | 26 of 30, 14 of 20 | **24 of 30** ('tool:' row), 16 of 20 | stops on the monitor test | run 024 |
-| Bench, gate simulation, coverage | every test | pass; 99.75% lines | the monitor test fails at 7.5 ns (`tb/pending`) | run 024 |
+| Core clock, setup at slow | 8.333 ns; the grade's 7.5 ns | +0.421 ns | +0.061 ns | run 026 |
+| Hold at fast and slow, both modes | 0 ns | +0.005 ns | +0.005 ns | run 026 |
+| Latency, last pixel to last result | 17,000 cycles | 14,564 | 14,561 | run 026 |
+| Throughput, lane cycles a landmark | 23,200 | 20,724 | 20,724 | run 026 |
+| Power at the workload | 105 mW at 120 MHz | 103.61 mW | 107.6 mW | run 026 |
+| clk insertion, spread | 3.5 ns; spread 1.0 ns (plan, Power plan) | 1.604 to 2.466 ns, 0.862 ns; result port registers 3.200 ns | the same layout | run 026 |
+| pix_clk insertion | 3.5 ns | registers 1.129 to 1.357 ns, capture cluster 2.448 ns | the same layout | run 026 |
+| Static IR drop | 30 mV core, 24 mV monitor | VDD 3.17, VSS 2.94 mV; AVDD 2.36, AVSS 2.03 mV | the same | run 026 |
+| Utilization | 53% | 53.0% | the same | run 026 |
+| DRC with density and the kit's extra rules | clean | clean | main deck clean | run 026 |
+| LVS | clean | 27 of 27 | the same | run 026 |
+| Spare cells | about 40 groups of about 20 | 47 groups, 1,128 cells, 15,350 um2 | the same | runs 020, 026 |
+| Scan chains | 8, full scan | 1,029 to 1,030 flops each, 14 lockup latches, all shift | the same | run 026 |
+| Mutants | 26 of 30, 14 of 20 | **25 of 30** ('tool:' row), 16 of 20 | stops on the monitor test | run 026 |
+| Bench, gate simulation, coverage | every test | pass; 99.75% lines; directed tests pass | the monitor test fails at 7.5 ns (`tb/pending`); directed tests pass | run 026 |
 
 ## Closed and open
 
-Closed in release 1.4: GFil.j and Slt.c.TM2 (the fill draws each GatPoly bar
-across its Activ square on one lattice, and each 60 um pad strap is two 27.5 um
-straps), power (balance to a derived clk spread and smaller leaf buffers, plan,
-Power plan), spare cells, the single-conversion mode in `rtl/`, the
-normalizer's 7.5 ns paths.
+Closed in release 1.5: the three RTL repairs (design review rows 41 to 43), the
+SPI reset's crossing reason (row 44), the review's test of the first access at
+the documented wait (row 3), and the interface's open points on frame
+acceptance, soft resets, SPI timing and the same-cycle rules.
 
 Open, each a row of `tb/pending`: the mutant bar (a 'tool:' row, as since
-release 1.0); at 133 MHz the locked bench's monitor test on continuous
-conversions, with the runs that stop on it. Not run on this layout: the
-release runs (`signoff run ... --release`, which leaves the extra rules out over
-10,000 cells). The drop on the split pad straps is a hand estimate, since the
-sign-off feeds the supplies at the core ring.
+release 1.0; 25 of 30 against 26); at 133 MHz the locked bench's monitor test
+on continuous conversions, with the runs that stop on it. Not run on this
+layout: the release runs (`signoff run ... --release`, which leaves the extra
+rules out over 10,000 cells). The drop on the split pad straps is a hand
+estimate, since the sign-off feeds the supplies at the core ring. Hold has
++0.005 ns of margin at both grades.
+
+Weak points of the directed tests: `spi_after_reset` cannot fail on the
+release 1.4 RTL at 7.5 ns, since there the arming came at most 15 ns after a
+chip select could be seen low and the port's shortest lead is 15 ns (it fails
+at 8.333 ns); the four frames of `frame_at_reset` that rise just after the
+release pass on both RTLs and only guard the repair; the repaired RTL always
+gives the old value's result for a write during a frame, which the test accepts
+as one of the two; `matcher_reset_fill` judges idle by the register file's
+`matcher_idle` inside the chip, since STATUS cannot be read to the cycle. The
+simulator's four-state runs (`bench-poppy`) leave the directed tests out.
+
+The release 1.3 ECO's scripts, patches and sign-off configurations stand in
+`eco/`, outside the build and CI; they run at commit 89966f2, where the make
+rules that apply them stand.
 
 Releases are described in `doc/release.rst`. The tools, their versions and
 which runs each step are in `tools/README.rst`. The sign-off is the machine's
@@ -72,6 +88,7 @@ which runs each step are in `tools/README.rst`. The sign-off is the machine's
 | `scripts/` | the project's own checks (floorplan, clock tree, monitor zone and supply, pad list, supply feed points, scan shift), the line buffer SRAMs' clock-pin power, the hand-off reports and board-side pad figures, the power breakdown and the layout picture |
 | `tools/` | everything that names the team's synthesis, place-and-route, simulation and equivalence tools; see `tools/README.rst` |
 | `doc/` | the design plan, the interface, the pad list, the reviews, integration notes and release notes |
+| `eco/` | the release 1.3 ECO's scripts, patches and sign-off configurations, outside the build and CI (they run at commit 89966f2) |
 | `runs/` | the table of runs, a record of each run that decided something, and the sign-off's run record `signoff.csv` |
 
 ## Building and testing
