@@ -11,12 +11,10 @@ start-up sequence and the tester must provide.
 Hand-off
 --------
 
-``make eco-views`` writes the hand-off of release 1.3 into
-``build/kauri_trn_eco/views/`` from the ECO layout (``6_final.odb``, ``.def`` and
-``.gds`` of that folder), with the recipes of ``make views``, which writes release
-1.2's into ``build/kauri_trn/views/``. The file names are the same. Nothing in
-those folders is committed. The pad list is the one hand-off document that is committed, since
-the package drawing is made from it.
+``make views`` writes the hand-off of release 1.5 into
+``build/kauri_trn/views/`` from the final layout (``6_final.odb``, ``.def`` and
+``.gds``). Nothing in that folder is committed. The pad list is the one hand-off
+document that is committed, since the package drawing is made from it.
 
 .. list-table::
    :header-rows: 1
@@ -123,21 +121,15 @@ summary gives:
   (``SIGNOFF_RUN``), which ``make views`` also keeps as
   ``kauri_trn_clock_tree.rpt``.
 
-In the hand-off run of release 1.2 (run 016: ``make views`` in the clean clone
-of that run, at 95c7cb4, on the release layout) every one of the twelve
-summaries, two grades by two modes by three corners, reports nothing missed.
-Functional mode at slow reads setup +0.703 ns at the 120 MHz grade and
-+0.031 ns at the 133 MHz grade (``u_core.u_normalizer.window_variance[31]``
-from ``product[3]``), and hold +0.046 ns; at fast, hold +0.010 ns
-(``u_core.u_line_buffer.u_lane_3.u_macro/A_ADDR[4]`` from ``write_col[4]``), where
-the sign-off reads +0.704, +0.032, +0.046 and +0.010 ns. The IR report reads
-"ir report: 4 nets, nothing over its limit".
-
-The hand-off run of release 1.3 (run 019: ``make eco-views`` in the clean clone
-of that run, on the ECO layout) reads the same: the twelve summaries report
-nothing missed, with setup at slow +0.703 ns (120 MHz) and +0.031 ns (133 MHz),
-hold +0.046 ns at slow and +0.010 ns at fast on the same endpoints, and the IR
-report reads "ir report: 4 nets, nothing over its limit".
+In the hand-off run of release 1.5 (``make views`` in the clean clone of run
+026, at fda3ac3) every one of the twelve summaries, two grades by two modes by
+three corners, reports nothing missed. Functional mode at slow reads setup
++0.680 ns at the 120 MHz grade (``irq``) and +0.060 ns at the 133 MHz grade
+(``u_core.u_correlator.stats_wsq[23]`` from ``stats_wsq[1]``), and hold
++0.228 ns; at fast, hold +0.084 ns (``u_core.u_template_store.u_half_1.u_macro``
+data input from ``u_patch_capture.write_data[65]``), where the sign-off reads
++0.061 ns of setup at 7.5 ns and +0.085 ns of hold on the same endpoints. The
+IR report reads "ir report: 4 nets, nothing over its limit".
 
 The last line says how many items were missed, and a list of them comes before
 it.
@@ -290,24 +282,23 @@ same files for both.
    * - clk, res_clk, res_phase_clk, mon_clk
      - 8.333, 16.667, 16.667 and 66.667 ns
      - 7.5, 15.0, 15.0 and 60.0 ns (mon_clk 16.7 MHz)
-   * - Sign-off configuration (release 1.3; release 1.2's in brackets)
-     - ``signoff/kauri_trn_eco.toml`` (``kauri_trn.toml``)
-     - ``signoff/kauri_trn_133_eco.toml`` (``kauri_trn_133.toml``)
+   * - Sign-off configuration
+     - ``signoff/kauri_trn.toml``
+     - ``signoff/kauri_trn_133.toml``
    * - Constraints of the hand-off
      - ``kauri_trn_120_func.sdc``, ``kauri_trn_120_shift.sdc``
      - ``kauri_trn_133_func.sdc``, ``kauri_trn_133_shift.sdc``
    * - Setup at slow, func (sign-off)
-     - +0.704 ns (worst of all modes and corners +0.622 ns)
-     - +0.032 ns
+     - +0.869 ns (worst of all modes and corners +0.421 ns)
+     - +0.061 ns
    * - Hold, worst of both modes and three corners (sign-off)
-     - +0.009 ns
-     - +0.009 ns
+     - +0.005 ns
+     - +0.005 ns
    * - Power at the workload (sign-off, line buffer accesses counted)
-     - 110.47 mW
-     - 115.19 mW
-   * - Verdict of the sign-off (runs/019)
-     - SIGNOFF OPEN: the mutant bar, two of the kit's extra design rules, and
-       the 105 mW power goal (``tb/pending``)
+     - 103.61 mW
+     - 107.6 mW
+   * - Verdict of the sign-off (runs/026)
+     - SIGNOFF OPEN: the mutant bar alone (``tb/pending``)
      - SIGNOFF OPEN: the locked bench's monitor test at 7.5 ns, and the gate
        simulations, coverage and mutant runs that stop on it (``tb/pending``)
 
@@ -325,10 +316,10 @@ single-conversion tests pass at both periods.
 The monitor runs at 16.7 MHz in the faster grade, clk divided by 8 as before.
 Its setup (3.0 ns), hold (1.0 ns) and output (6.0 ns) figures are met at that
 clock: the timing summaries of the 133 MHz grade, functional mode, give
-"u_monitor/CLK runs on mon_clk, period 60.000 ns", 24.16 ns of setup slack at
-slow on its inputs (SEL) and 29.60 ns of hold (START), and 20.20 ns of setup
-slack at slow (DONE) and 35.75 ns of hold at fast (CODE[0]) behind its outputs
-(hand-off run of run 016). A conversion
+"u_monitor/CLK runs on mon_clk, period 60.000 ns", 23.35 ns of setup slack at
+slow on its inputs (SEL) and 29.72 ns of hold (START), and 19.94 ns of setup
+slack at slow (DONE) and 35.77 ns of hold at fast (CODE[10]) behind its outputs
+(hand-off run of release 1.5, on the layout of run 026). A conversion
 takes the same 112 core cycles, 840 ns in place of 933 ns. The monitor's
 figures state no limit on its clock rate: its Liberty gives CLK no period and
 no pulse width, and its figures give none.
@@ -561,7 +552,7 @@ and their outputs are open, and the floorplan check lists the groups by tile
 row.
 
 The spare flops are part of the chip as delivered. They hold D low, sit in the
-scan chains (the chains are 1,018 or 1,019 flops long with them) and take the
+scan chains (the chains are 1,029 or 1,030 flops long with them) and take the
 rising edge of clk from a leaf buffer of the ungated tree, never from a clock
 gate, so a change that uses one captures on every clk edge and needs no new
 clock wiring. The tester sees them as ordinary chain flops, and the chain list
@@ -588,8 +579,8 @@ level.
 Chain k enters on ``pix_data[k]`` and leaves on ``res_data[k]`` through the scan
 output mux of ``result_tx``. The placement stage stitches the eight chains by
 location and writes the chain list, ``scan_chains.txt``, beside the placed
-netlist. The chains of the placed netlist hold all 8,047 flops (the placement of
-the closure run, runs/008):
+netlist. The chains of the release 1.5 layout hold all 8,233 flops, the 94
+spare flops among them (run 026):
 
 .. list-table::
    :header-rows: 1
@@ -601,53 +592,53 @@ the closure run, runs/008):
      - Lockup latches
      - Shift cycles, in to out
    * - 0
-     - 1,006
+     - 1,030
      - 4
+     - 2
      - 1
-     - 0
-     - 1,005
+     - 1,029
    * - 1
-     - 1,006
+     - 1,029
      - 5
      - 2
      - 1
-     - 1,005
+     - 1,028
    * - 2
-     - 1,006
+     - 1,029
      - 5
      - 2
      - 1
-     - 1,005
+     - 1,028
    * - 3
-     - 1,006
+     - 1,029
      - 5
      - 2
      - 1
-     - 1,005
+     - 1,028
    * - 4
-     - 1,006
+     - 1,029
      - 4
      - 3
      - 2
-     - 1,005
+     - 1,028
    * - 5
-     - 1,006
+     - 1,029
      - 5
      - 5
      - 4
-     - 1,005
+     - 1,028
    * - 6
-     - 1,006
-     - 5
-     - 2
-     - 2
-     - 1,005
-   * - 7
-     - 1,005
+     - 1,029
      - 5
      - 3
      - 2
-     - 1,004
+     - 1,028
+   * - 7
+     - 1,029
+     - 5
+     - 3
+     - 2
+     - 1,028
 
 Each chain begins with its falling-edge flops (the monitor controller,
 ``res_phase_q``, the pixel capture flops and ``miso_q``) and goes on with
@@ -655,7 +646,7 @@ rising-edge flops only. A falling head takes the bit on ``pix_data[k]`` in the
 middle of the cycle in which it is applied, and the first rising flop takes it
 from there at the next rising edge. A chain of N flops therefore shows a bit on
 ``res_data[k]`` N - 1 cycles after it was applied, not N. For example, a bit
-applied to chain 0 in shift cycle 0 appears on ``res_data[0]`` in cycle 1,005.
+applied to chain 0 in shift cycle 0 appears on ``res_data[0]`` in cycle 1,029.
 The chain still holds N different bits, since no falling flop follows a rising
 one, so a full load takes N cycles as usual. The pattern generator must be told
 which flops are on the falling edge, or it will expect every response one cycle
@@ -771,9 +762,8 @@ unknown, so the run on the netlist is the one to trust.
 Results
 ~~~~~~~
 
-On the placed netlist (after global placement, before the clock tree) every
-chain passes, with the measured latency equal to the expected one in all
-eight. Icarus Verilog runs the same bench on it to the same result.
+On the routed netlist of run 026 (``6_final.v``) every chain passes, with the
+measured latency equal to the expected one in all eight.
 
 .. list-table::
    :header-rows: 1
@@ -784,25 +774,25 @@ eight. Icarus Verilog runs the same bench on it to the same result.
      - Measured latency
      - Output bits compared
      - Result
-   * - 0 to 5
-     - 1,006
-     - 1,005
-     - 1,005
-     - 1,070
+   * - 0
+     - 1,030
+     - 1,029
+     - 1,029
+     - 1,094
      - pass
-   * - 6, 7
-     - 1,005
-     - 1,004
-     - 1,004
-     - 1,071
+   * - 1 to 7
+     - 1,029
+     - 1,028
+     - 1,028
+     - 1,095
      - pass
 
 The self-test fails chain 3 alone, with every output bit right but flops 500
 and 501 holding each other's bits, and chain 2 alone, with no latency found and
 every output bit unknown.
 
-The reset check passes on the RTL and on the placed netlist. Before ``rst_n``
-falls every output but ``spi_miso`` is unknown (``spi_miso`` is held by the SPI
-reset while ``spi_cs_n`` is high), and from 1 ns after it falls none is. ``ID``
-reads 0x4B54_0C02. Without the ``res_valid`` reset the check fails with
-``res_valid`` unknown 1 ns after ``rst_n`` falls.
+The reset check passes on the RTL and on the routed netlist of run 026. Before
+``rst_n`` falls every output but ``spi_miso`` is unknown (``spi_miso`` is held
+by the SPI reset while ``spi_cs_n`` is high), and from 1 ns after it falls none
+is. ``ID`` reads 0x4B54_0C02. Without the ``res_valid`` reset the check fails
+with ``res_valid`` unknown 1 ns after ``rst_n`` falls.
