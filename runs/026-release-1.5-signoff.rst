@@ -62,11 +62,13 @@ The project's own checks all passed, each with its bad cases:
    xcheck: ID 0x4b540c02, STATUS 0x00000000, 0 unknown output samples; xcheck passed
    sram clock power: both configurations agree within 1%
 
+``make views`` in the same clone wrote the hand-off: the twelve timing
+summaries (two grades, two modes, three corners) report nothing missed, and
+"ir report: 4 nets, nothing over its limit".
+
 CI (``.ci/run`` with an empty HOME in a clean clone of da9cf29, beside this
 run) passed in 48 minutes, the directed tests at both grades' clocks among its
 steps. The merges after it add the directed tests of the mutant survivors and
-``directed_selftest``; CI was run again on the final commit (see the release
-notes).
+``directed_selftest``, and CI ran again on the release's last code commit.
 
-Not run: the release runs (``--release``), and the hand-off views apart from
-the two 120 MHz func timing summaries of run 025.
+Not run: the release runs (``--release``).
