@@ -348,8 +348,9 @@ synchronizer), ``request_write``, ``request_addr[6:0]``, ``request_data[31:0]``;
 for the SPI side.
 
 ``regfile`` outputs: ``matcher_soft_reset``, ``pixel_soft_reset``, the active
-pose ``pose_h0`` to ``pose_h8``, ``harris_threshold``, ``var_floor``,
-``score_min``, ``monitor_enable``, ``monitor_select``, ``irq``. Inputs: the events
+pose ``pose_h0`` to ``pose_h8``, the frame's ``harris_threshold``,
+``var_floor`` and ``score_min`` (copied from the host's registers when a camera
+frame is accepted, as the pose is), ``monitor_enable``, ``monitor_select``, ``irq``. Inputs: the events
 above (``frame_start`` with ``frame_map``, ``frame_discarded``,
 ``pixel_dropped``, ``result_sent``, ``frame_done``), ``matcher_idle``, frame
 open, the frame count and the monitor's ``monitor_code``, ``monitor_code_select``,
@@ -962,8 +963,8 @@ README. The outline at freeze is the one measured from the design's cell area:
 monitor, 2.66 mm2 in all, give 53% on a core of about 2,455 x 2,046 um. The core
 is 2,455.2 x 2,044.98 um (aspect 1.20) inside a die of 3,166 x 2,756 um
 (8.73 mm2). The clock tree rebuild (runs/008) added gate copies and balance
-cells, and the final layout reads 54.0%, within the one point that the floorplan
-check allows. From here an RTL change needs a reason from a report,
+cells, and the final layout read 54.0%, within the one point that the floorplan
+check allows; the layout of release 1.5 reads 53.0% (runs/026). From here an RTL change needs a reason from a report,
 a review or a failing test.
 
 One change was made after freeze. The sign-off's crossing report listed the two
