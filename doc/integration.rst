@@ -476,10 +476,13 @@ next two edges a low chip select disarms it again, since the armed state came
 from a sample two edges old. The first transaction may therefore start
 (``spi_cs_n`` falls) three clk cycles after ``rst_n`` rises, whatever the phase
 of the release, with ``spi_cs_n`` high until then. That leaves the insertion
-delay of the clock tree (up to 2.35 ns) and the chip select's own input delay
-inside the third cycle, and a rise of ``rst_n`` within a setup time of a clk
-edge, which the synchronizer may take one edge later, moves the arming by no
-more than that setup time. A transaction whose chip select falls earlier is
+delay of the clk tree and the chip select's own input delay inside the third
+cycle. The figure taken is that of the whole tree, not of the synchronizer's
+own flops: every clk register is 1.60 to 2.47 ns from the clk pad at slow
+(the clock-tree check on the extracted wires of run 026), so the synchronizer
+samples no later than 2.47 ns after the pad's edge. A rise of ``rst_n``
+within a setup time of a clk edge, which the synchronizer may take one edge
+later, moves the arming by no more than that setup time. A transaction whose chip select falls earlier is
 taken whole or ignored whole: if the arming finds it under way, the SPI logic
 goes back into reset within two clk cycles, before a second ``spi_sclk`` edge,
 and stays there until ``spi_cs_n`` rises.
