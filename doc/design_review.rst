@@ -612,7 +612,9 @@ passes on the repaired one. The layout is runs/025 and its sign-off runs/026.
        (Ordering).
      - threshold_write: VAR_FLOOR written 4 to 16 us after band 0's last
        row, HARRIS_THRESHOLD at four rows of band 0; every result equals the
-       old value's, and the next frame the new value's
+       old value's, and the next frame the new value's. directed_selftest
+       runs it on a copy of the RTL whose copies follow the host's values
+       every cycle, which it must fail.
    * - 44
      - The SPI reset's crossing was waived as scheme other on the reason that
        spi_armed rose only while spi_cs_n was high, which finding 42 shows

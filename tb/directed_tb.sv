@@ -858,9 +858,10 @@ module directed_tb;
         return 1'b1;
     endfunction
 
-    // Results of a frame with a write in it must be those of the old value
-    // throughout or of the new one throughout, and the next frame must take
-    // the new value
+    // A write applies from the next camera frame accepted after it (interface
+    // specification, Ordering): results of a frame with a write in it must be
+    // those of the old value throughout, and the next frame must take the new
+    // value. Outcomes: old (o), new throughout (n), mixed (x); n and x fail.
     task automatic threshold_trial(input logic [6:0] address, input logic [31:0] old_value,
                                    input logic [31:0] new_value, input int write_mode, input int row,
                                    input real after_ns, input string where, output string outcome);
@@ -869,9 +870,11 @@ module directed_tb;
         threshold_frame(write_mode, address, new_value, row, after_ns, first);
         if (same_results(first, reference_old))
             outcome = "o";
-        else if (same_results(first, reference_new))
+        else if (same_results(first, reference_new)) begin
             outcome = "n";
-        else begin
+            fail($sformatf("0x%02h written %s: the frame under way takes the new value throughout, result 0 %s against %s",
+                           address, where, describe(result_word[first]), describe(reference_old[0])));
+        end else begin
             outcome = "x";
             for (int k = 0; k < 32; k++)
                 if (first + k < results_received && ((result_word[first + k] ^ reference_old[k]) & ~FRAME_FIELD) != 64'd0
@@ -927,7 +930,7 @@ module directed_tb;
                             $sformatf("%0d us after row 127", after_us), step);
             outcome = {outcome, step};
         end
-        $display("VAR_FLOOR written 4 to 16 us after row 127, old (o), new (n) or neither (x): %s", outcome);
+        $display("VAR_FLOOR written 4 to 16 us after row 127, old (o), new (n) or mixed (x): %s", outcome);
         reg_write(VAR_FLOOR, 32'h0004_0000);
 
         // HARRIS_THRESHOLD raised above every response within band 0
@@ -938,7 +941,7 @@ module directed_tb;
                             $sformatf("at row %0d", rows[k]), step);
             outcome = {outcome, step};
         end
-        $display("HARRIS_THRESHOLD written at rows 20, 43, 66 and 90, old (o), new (n) or neither (x): %s", outcome);
+        $display("HARRIS_THRESHOLD written at rows 20, 43, 66 and 90, old (o), new (n) or mixed (x): %s", outcome);
     endtask
 
     // Matcher reset while a window is written

@@ -1,8 +1,10 @@
 #!/bin/sh
 # Bad RTL for the directed tests: copies rtl/ with one mutant of the control draw.
 # $3 is fv_last_unreset (the receiver's last pix_fv sample clocked through the
-# reset instead of held at 1) or warp_clear_ignored (the warp's write counter and
-# write_valid not cleared by the matcher reset).
+# reset instead of held at 1), warp_clear_ignored (the warp's write counter and
+# write_valid not cleared by the matcher reset) or threshold_copy_free (the
+# register file's frame copies of the thresholds follow the host's values every
+# cycle instead of being taken when a camera frame is accepted).
 set -eu
 mkdir -p "$2"
 cp "$1"/*.v "$2"/
@@ -18,6 +20,10 @@ case "$3" in
         lines=1
         sed -i '/^ *sample_count <= 10'"'"'d0;$/,/^ *end else begin$/ s/end else if (clear) begin/end else if (1'"'"'b0) begin/' \
             "$2"/$file ;;
+    threshold_copy_free)
+        file=regfile.v
+        lines=1
+        sed -i 's/^\( *\)end else if (frame_start \& ~frame_map) begin$/\1end else begin/' "$2"/$file ;;
     *)
         echo "unknown mutation $3"; exit 1 ;;
 esac
