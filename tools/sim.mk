@@ -116,7 +116,8 @@ endef
 directed_selftest:
 	@$(call directed_rejects,fv_last_unreset,frame_at_reset,results from a frame under way at the release)
 	@$(call directed_rejects,warp_clear_ignored,matcher_reset_fill,SRAM accesses while the matcher was idle)
-	@echo "directed tests rejected both mutants"
+	@$(call directed_rejects,threshold_copy_free,threshold_write,the frame under way takes the new value throughout)
+	@echo "directed tests rejected all three mutants"
 
 # The SRAM activity probes stand in for the rule by which mutants that only
 # add SRAM reads while idle are set aside: a copy of the RTL with one such
@@ -148,18 +149,21 @@ bench_selftest:
 	@$(call bench_rejects,map_enable,map bank 1)
 	@echo "bench rejected both idle reads"
 
-bench-poppy: $(SIM_DIR)/files.f
+# The chip tests, then the directed tests, in Poppy's four-state simulation
+bench-poppy: $(SIM_DIR)/files.f $(DIRECTED_DIR)/files.f
 	@passed=0; failed=0; \
-	for test in $(TEST); do \
-	    log=$(SIM_DIR)/poppy_$$test.log; \
-	    timeout $(SIM_TIMEOUT) poppy sim -f $(SIM_DIR)/files.f --top kauri_tb --seed $(SIM_SEED) \
+	for entry in $(addprefix kauri_tb:,$(TEST)) $(addprefix directed_tb:,$(DIRECTED_TEST)); do \
+	    top=$${entry%%:*}; test=$${entry#*:}; \
+	    if [ $$top = kauri_tb ]; then files=$(SIM_DIR)/files.f; else files=$(DIRECTED_DIR)/files.f; fi; \
+	    log=$(SIM_DIR)/poppy_$${top}_$$test.log; \
+	    timeout $(SIM_TIMEOUT) poppy sim -f $$files --top $$top --seed $(SIM_SEED) \
 	        +test=$$test +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
 	    status=$$?; \
 	    last=$$(grep -v '^- ' $$log | grep -v '^\s*$$' | tail -n 1); \
-	    if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
-	        echo "PASS $$test"; passed=$$((passed + 1)); \
+	    if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	        echo "PASS $$top $$test"; passed=$$((passed + 1)); \
 	    else \
-	        echo "FAIL $$test (exit $$status)"; tail -n 3 $$log; failed=$$((failed + 1)); \
+	        echo "FAIL $$top $$test (exit $$status)"; tail -n 3 $$log; failed=$$((failed + 1)); \
 	    fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
