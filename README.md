@@ -52,18 +52,21 @@ release 1.0; 25 of 30 against 26); at 133 MHz the locked bench's monitor test
 on continuous conversions, with the runs that stop on it. Not run on this
 layout: the release runs (`signoff run ... --release`, which leaves the extra
 rules out over 10,000 cells). The drop on the split pad straps is a hand
-estimate, since the sign-off feeds the supplies at the core ring. Hold has
-+0.005 ns of margin at both grades.
+estimate, since the sign-off feeds the supplies at the core ring. Hold reads
++0.005 ns at both grades (run 026) beyond the specification's 0.05 ns hold
+uncertainty, which the sign-off's figure includes; the path is in shift at
+fast, from an SPI request register into a pose shadow register, since the SPI
+registers take clk there through the SPI clock mux's test input, which hangs
+early for spi_miso's budget.
 
 Weak points of the directed tests: `spi_after_reset` cannot fail on the
 release 1.4 RTL at 7.5 ns, since there the arming came at most 15 ns after a
 chip select could be seen low and the port's shortest lead is 15 ns (it fails
 at 8.333 ns); the four frames of `frame_at_reset` that rise just after the
-release pass on both RTLs and only guard the repair; the repaired RTL always
-gives the old value's result for a write during a frame, which the test accepts
-as one of the two; `matcher_reset_fill` judges idle by the register file's
-`matcher_idle` inside the chip, since STATUS cannot be read to the cycle. The
-simulator's four-state runs (`bench-poppy`) leave the directed tests out.
+release pass on both RTLs and only guard the repair; `matcher_reset_fill`
+judges idle by the register file's `matcher_idle` inside the chip, since
+STATUS cannot be read to the cycle. `bench-poppy`, the simulator's four-state
+runs of the chip and directed tests, is not part of `make ci`.
 
 The release 1.3 ECO's scripts, patches and sign-off configurations stand in
 `eco/`, outside the build and CI; they run at commit 89966f2, where the make
@@ -100,10 +103,11 @@ machine's `signoff` command, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off's lock, design, bench, mutant and coverage checks, design and bench again at the 133 MHz grade's clock, the directed tests at both grades' clocks and two RTL copies with surviving mutants that they must reject, the regfile unit bench and its bad case, the SRAM activity probes against two RTL copies that read a macro while idle, synthesis, floorplan and placement with the spare cells, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout at both grades, the floorplan check, the supply feed points and the pad list against the layout, the four-state reset check and the scan shift through every chain, each check with its bad input |
+| `make ci` | the test command: the sign-off's lock, design, bench, mutant and coverage checks, design and bench again at the 133 MHz grade's clock, the directed tests at both grades' clocks and three RTL copies that they must reject (two surviving mutants and threshold copies that follow the host's values), the regfile unit bench and its bad case, the SRAM activity probes against two RTL copies that read a macro while idle, synthesis, floorplan and placement with the spare cells, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout at both grades, the floorplan check, the supply feed points and the pad list against the layout, the four-state reset check and the scan shift through every chain, each check with its bad input |
 | `make bench` | every testbench run in the simulator, with the SRAM activity probes, then the directed tests; `make bench TEST=workload` one of the chip tests and the directed tests |
 | `make directed_bench` | the directed tests alone: a frame under way at the release of `rst_n`, the first SPI transaction after reset, threshold writes during a frame, and the matcher reset during a window fill with no SRAM access once the matcher is idle; `DIRECTED_TEST=spi_after_reset` one of them |
-| `make directed_selftest` | the directed testbench on RTL copies with the unreset `fv_last` of the pixel receiver and the warp write counter that ignores the matcher reset, which `frame_at_reset` and `matcher_reset_fill` must fail |
+| `make directed_selftest` | the directed testbench on RTL copies with the unreset `fv_last` of the pixel receiver, the warp write counter that ignores the matcher reset and threshold copies that follow the host's values every cycle, which `frame_at_reset`, `matcher_reset_fill` and `threshold_write` must fail |
+| `make bench-poppy` | the chip tests and the directed tests in the simulator's four-state mode |
 | `make synth`, `make floorplan`, `make place` | the flow's stages into `build/kauri_trn/` |
 | `make equiv` | equivalence of the placed netlist with the RTL |
 | `make cts`, `make route`, `make final`, `make gds` | clock trees and their balance, routing, the final-stage ECO and fill cells, the GDS with seal ring and fill |
