@@ -78,13 +78,10 @@ board driver and load of the constraints.
 The views' parasitics are extracted as the sign-off extracts them: by openroad
 from the final DEF (``flow/views_extract.tcl``), with the kit's rules and the cut
 layers at the technology LEF's resistances (Via3, whose value the LEF leaves
-commented out, at the 20 ohms of the other cuts). Release 1.1's views were
-extracted in the router's session with the cut resistances of the platform's
-estimate settings, 2 ohms for Via1 to Via4, and read hold 1 ps short where the
-sign-off passed. On the release 1.2 layout that extraction read hold at fast
--0.043 ns; with the technology's cuts but still in the router, setup at slow
--0.105 ns; the sign-off read +0.010 and +0.032 ns, and the views now read
-+0.010 and +0.031 ns (133 MHz grade, functional mode).
+commented out, at the 20 ohms of the other cuts). On the layout of run 026 the
+views' timing summaries read setup +0.060 ns (133 MHz grade, functional mode,
+slow) and hold +0.008 ns (shift, fast), where the sign-off reads +0.061 and
++0.005 ns.
 
 The kit's extraction rules hold one nominal model. The slow and fast SPEF
 therefore scale its capacitance by 1.12 and 0.88 on their ``*C_UNIT`` line, as
@@ -180,11 +177,9 @@ The monitor is a black box from the mixed-signal team, with no layout of its
 own in the GDS. Its LEF abstract, Liberty at the three corners and behavioral
 model in ``views/`` were written from the team's figures. The table gives each
 figure, what the views hold for it and how the layout and timing hold to it.
-The report lines quoted are from the hand-off run of the release 1.1 layout
-(run 014, commit 858678e, recorded in ``runs/014-clock-power.rst``). Release 1.2
-did not quote them again; its timing summaries give the monitor's figures at
-both grades (Speed grades, below), and its monitor zone, supply and floorplan
-checks passed in run 016.
+The report lines quoted are from run 026 (``make signoff`` in a clean clone of
+fda3ac3, with the project's own checks) and from the hand-off run on its layout
+(``make views`` in the same clone), at the 120 MHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -217,16 +212,16 @@ checks passed in run 016.
      - START and SEL, ``setup_rising`` 3.0 and ``hold_rising`` 1.0 against CLK
        at every corner
      - Timing summary, func, monitor inputs: library 3.000 and 1.000 ns,
-       27.34 ns setup slack at slow (SEL) and 32.54 ns hold slack at fast
+       26.48 ns setup slack at slow (SEL) and 32.57 ns hold slack at fast
        (START).
    * - 12-bit code and done valid 6.0 ns after the clock
      - CODE[11:0] and DONE, ``rising_edge`` arcs of 6.0 ns at every corner, with
        the output transitions of an ``sg13g2_buf_2``. The model's code is 12
        bits wide.
      - Timing summary, func, monitor outputs: clock to output 6.300 ns late
-       and 5.700 ns early (the 5% derates), 23.12 ns setup slack at slow into
-       the capture on the falling edge of mon_clk (DONE), 39.07 ns hold slack
-       at fast.
+       and 5.700 ns early (the 5% derates), 23.07 ns setup slack at slow into
+       the capture on the falling edge of mon_clk (DONE), 39.10 ns hold slack
+       at fast (CODE[10]).
    * - AVDD and AVSS at 1.2 V
      - AVDD as power and AVSS as ground in both views. The Liberty maps AVDD
        to the corner's core voltage, 1.08, 1.2 and 1.32 V.
@@ -245,7 +240,7 @@ checks passed in run 016.
        it (``monitor_keepout``), and the floorplan places a blockage from the
        keep-out to the pad ring.
      - ``check_monitor_zone``: no cell within 25 um ("monitor zone check:
-       passed", 238,944 cells looked at). ``check_floorplan`` also fails a
+       passed", 236,867 cells looked at). ``check_floorplan`` also fails a
        cell in the keep-out.
    * - No core wire over it
      - In part. The LEF obstructs Metal1 and Metal3 to Metal5 whole, Metal2
@@ -254,7 +249,7 @@ checks passed in run 016.
      - The floorplan obstructs all seven metals over the monitor, leaving the
        top 2 um open on the signal layers for the pin ends.
        ``check_monitor_zone`` fails any wire over it but its own supplies and
-       its pin ends in that strip (1,119,916 segments looked at).
+       its pin ends in that strip (1,118,116 wire segments looked at).
 
 The abstract cannot carry the keep-out, the clock's frequency or the current,
 and it leaves TopMetal2 open. The keep-out and the routing blockage come from
@@ -289,7 +284,8 @@ same files for both.
      - ``kauri_trn_120_func.sdc``, ``kauri_trn_120_shift.sdc``
      - ``kauri_trn_133_func.sdc``, ``kauri_trn_133_shift.sdc``
    * - Setup at slow, func (sign-off)
-     - +0.869 ns (worst of all modes and corners +0.421 ns)
+     - +0.680 ns at the ``irq`` port, +0.869 ns between registers (worst of
+       all modes and corners +0.421 ns)
      - +0.061 ns
    * - Hold, worst of both modes and three corners (sign-off)
      - +0.005 ns
@@ -392,25 +388,21 @@ Both modes' constraints give the board the same driver and load:
 
    * - Item
      - Constraint
-     - Measured (run 014 views, ``scripts/port_figures.tcl``; not measured
-       again in release 1.2, whose pads, package and board load are those of
-       release 1.1)
+     - Measured (``scripts/port_figures.tcl`` on the views of run 026)
    * - Every input
      - driven by an ``sg13g2_buf_4``
      - 0.41 to 0.53 ns transition at the pad pin at slow, 0.17 to 0.22 ns at
        fast (19 inputs)
    * - Every output
      - 5 pF
-     - the output pads take 2.37 to 3.39 ns from their core pin to their pad
-       pin at slow and 1.04 to 1.53 ns at fast into it, with 2.03 to 2.08 ns
+     - the output pads take 2.36 to 3.34 ns from their core pin to their pad
+       pin at slow and 1.04 to 1.51 ns at fast into it, with 2.03 to 2.08 ns
        and 0.94 to 0.98 ns transitions (13 outputs)
 
 ``VIEW_CORNER=slow SPEF_FILE=build/kauri_trn/views/kauri_trn_slow_1p08V_125C.spef
 openroad -exit -no_init scripts/port_figures.tcl`` (and the same at fast) reads
 the final layout with the hand-off SPEF of one corner and the functional
-constraints, and gives each figure over rising and falling edges. The views of
-run 007, quoted here before, gave 0.31 to 0.40 ns and 3.1 to 3.6 ns at slow,
-measured otherwise and not recorded with their method.
+constraints, and gives each figure over rising and falling edges.
 
 The output pads' Liberty gives them 2.1 pF and 1.2 ns as limits. Their tables
 reach 5 pF, so the figures above come from the tables, and the sign-off lists
@@ -432,7 +424,7 @@ after those of res_clk, and the constraints time the port from those edges
 with both clocks propagated. The timing summaries of functional mode measure
 the real edges on the routed layout, from the timer's propagated arrivals.
 
-.. list-table:: Rising edges after the rising edge of res_clk (ns, earliest and latest arrivals; run 014, release 1.1; release 1.2's timing summaries measure the same edges again and pass, with the result port registers at 3.377 to 3.385 ns from the pad in run 016)
+.. list-table:: Rising edges after the rising edge of res_clk (ns, earliest and latest arrivals; timing summaries of the 120 MHz grade, functional mode, on the layout of run 026)
    :header-rows: 1
 
    * - Where
@@ -441,31 +433,29 @@ the real edges on the routed layout, from the timer's propagated arrivals.
      - Fast
    * - res_phase_clk and res_clk where they are made (sampler mux against
        divider output)
-     - 4.42, 4.46
-     - 4.35, 4.37
-     - 4.30, 4.31
+     - 4.73, 4.79
+     - 4.52, 4.55
+     - 4.39, 4.42
    * - res_phase_clk at the port registers against res_clk at the pad pin of
        ``u_pad_res_clk``
-     - 1.35, 1.00
-     - 2.37, 2.15
-     - 2.90, 2.75
+     - 1.54, 1.24
+     - 2.48, 2.29
+     - 2.96, 2.83
    * - result data at the result pads against res_clk at its pad pin
-     - 4.00, 5.25
-     - 4.03, 4.84
-     - 4.05, 4.63
+     - 4.15, 5.34
+     - 4.12, 4.91
+     - 4.10, 4.67
 
-Where the two clocks are made, res_phase_clk comes 0.1 to 0.3 ns later than a
+Where the two clocks are made, res_phase_clk comes 0.2 to 0.6 ns later than a
 quarter period. The falling clk edge crosses the clk pad slower than the rising
 one, and the sampling flop and the test mux add their own delay. At its pad
-pin, res_clk has already passed its output pad into 5 pF (3.3 to 3.7 ns after
+pin, res_clk has already passed its output pad into 5 pF (3.5 to 3.9 ns after
 its divider at slow), while res_phase_clk is measured at the registers, before
-the data's own pads. That is why it appears only 1.0 to 2.9 ns after res_clk
-there. The receiver sees the third row. The data changes 4.0 to 5.3 ns after
+the data's own pads. That is why it appears only 1.2 to 3.0 ns after res_clk
+there. The receiver sees the third row. The data changes 4.1 to 5.3 ns after
 res_clk rises at the pins, where the interface gives a quarter period, 4.17 ns.
 That is well inside the receiver's window, which the port budgets give as no
-change before 1.5 ns after the edge and valid 7.0 ns before the next one. In
-run 007, before the clock trees were rebuilt, the data changed 4.5 to 6.2 ns
-after res_clk.
+change before 1.5 ns after the edge and valid 7.0 ns before the next one.
 
 SPI after reset
 ~~~~~~~~~~~~~~~
@@ -537,14 +527,14 @@ follows:
 A write of step 2 while a single conversion is still running starts nothing of
 its own, so a host starts the next reading after step 5. Clearing
 ``monitor_single`` with ``monitor_enable`` set gives continuous conversions
-again, with the phase and spacing of release 1.2. Every
+again, one conversion every 112 core cycles. Every
 output is known from 1 ns after ``rst_n`` falls (see the four-state reset check
 below).
 
 Spare cells
 -----------
 
-From release 1.4 the layout carries 47 groups of spare cells for metal-only
+The layout carries 47 groups of spare cells for metal-only
 changes: one group on each 245.5 x 255.6 um tile of the core whose centre lies
 over free standard-cell rows (45 groups), and one each beside the register file
 and the SPI slave. Each group holds two scan flops, three NAND2 and three NOR2,
