@@ -720,17 +720,19 @@ The core is cut into 10 x 8 tiles of 245.5 x 255.6 um, the division nearest a
 macros, their halos and the monitor keep-out, takes a group at the free place
 nearest that centre. Two more groups stand at the centre of the register file's
 and the SPI slave's cells after global placement, where the release 1.3 change
-fell. In run 020 this gave 47 groups and 1,128 cells of 15,350 um2 (0.3% of
-the core), each group 29.3 x 11.3 um: 45 tiles of the 80, three to ten in each
-tile row, with the two unit groups 1.7 and 1.5 um from their units' centres.
+fell. On the layout of run 026 this gives 47 groups and 1,128 cells of
+15,350 um2 (0.3% of the core), each group 29.3 x 11.3 um: 45 tiles of the 80,
+three to ten in each tile row, with the two unit groups 1.7 and 1.9 um from
+their units' centres.
 
 The spare flops take clk ahead of the tree, as the ungated registers do, so the
 tree builder puts them on a leaf buffer of the ungated clk tree and never behind
 a clock gate, whose copy would clock them only under another unit's enable. In
-run 020 the 94 flops sit on 48 such leaves, with a clock slew of at most 98.9 ps
-at slow on estimated wires against the 150 ps limit. They join the scan chains
-like any other rising-edge flop on clk, so the chip stays full scan and no
-lockup latch is added (14 in run 020, as without spares). The sign-off's
+run 026 the 94 flops sit on 49 such leaves, with a clock slew of at most
+136.7 ps at slow on the sign-off's extracted wires against the 150 ps limit.
+They join the scan chains like any other rising-edge flop on clk, so the chip
+stays full scan and no lockup latch is added (14 in run 026, as without
+spares). The sign-off's
 structure, equiv and rtl checks pass with the spares in and need no listed
 case, since the open outputs have no net.
 
@@ -804,7 +806,7 @@ bar across its middle, which passes the square by 0.8 um on either side against
 the 0.18 um of GFil.j, and a square without room for its bar is drawn alone. A
 bar therefore never ends on or inside a square. The fill script prints each
 layer's density before and after fill, globally and in the 800 um windows of
-the kit's density rules. On the release 1.3 layout it gives:
+the kit's density rules. On the layout of run 026 it gives:
 
 .. list-table::
    :header-rows: 1
@@ -814,11 +816,11 @@ the kit's density rules. On the release 1.3 layout it gives:
      - Lowest window
      - Rule
    * - Activ
-     - 41.75%
-     - 37.74%
+     - 41.76%
+     - 37.75%
      - 35 to 55% global, 25 to 65% a window
    * - GatPoly
-     - 18.81%
+     - 18.83%
      -
      - at least 15% global
 
