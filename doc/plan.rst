@@ -596,8 +596,8 @@ judged against the power breakdown of release 1.0):
 The monitor interface is on a divided clock: the mon_clk divider's
 clock-to-output, the test clock mux and mon_clk's own tree add about 2.1 ns
 after the divider's clock, so the divider's flops hang early on the tree. On the
-routed layout its falling edge reaches the interface registers 2.89 ns after the
-pad at slow (run 010).
+routed layout its falling edge reaches the interface registers 3.09 to 3.10 ns
+after the pad at slow (the clock-tree check on the extracted wires of run 026).
 
 The balance works from placement estimates, and extraction moves the leaves
 unevenly. Releases 1.1 to 1.3 kept a spread of 0.5 ns, which the tree alone
