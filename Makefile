@@ -61,7 +61,7 @@ SIGNOFF_COMMON := signoff/$(DESIGN)_base.toml
 .PHONY: ci ci-function ci-early ci-pads
 
 # The sign-off's supply feed points follow the pads of the layout
-.PHONY: power_sources check_power_sources
+.PHONY: power_sources check_power_sources check_power_sources_selftest
 
 power_sources: $(OUT)/2_floorplan.def
 	scripts/power_sources.py --write $< $(SIGNOFF_COMMON)
@@ -71,8 +71,21 @@ POWER_SOURCES_DEF ?= $(OUT)/3_place.def
 check_power_sources: $(POWER_SOURCES_DEF)
 	scripts/power_sources.py --check $< $(SIGNOFF_COMMON)
 
+# A VDD pad's strap cut back short of its pad moves that pad's feed points: the
+# check must fail on that layout against the committed configuration
+check_power_sources_selftest: $(POWER_SOURCES_DEF)
+	@mkdir -p $(BUILD)/selftest
+	tests/cases/short_strap.sh $< $(BUILD)/selftest/short_strap.def
+	@if scripts/power_sources.py --check $(BUILD)/selftest/short_strap.def $(SIGNOFF_COMMON) \
+	        > $(BUILD)/selftest/short_strap.log 2>&1; then \
+	    echo "the feed point check passed a layout with a strap cut short of its pad"; exit 1; \
+	fi; \
+	grep -q "^FAIL: the supply feed points" $(BUILD)/selftest/short_strap.log || \
+	    { cat $(BUILD)/selftest/short_strap.log; echo "the feed point check failed for another reason"; exit 1; }; \
+	grep "^FAIL" $(BUILD)/selftest/short_strap.log
+
 ci: ci-function directed_bench directed_bench_133 directed_selftest unit_bench unit_bench_selftest bench_selftest place equiv ci-early check_floorplan check_floorplan_selftest \
-    check_power_sources ci-pads xcheck scan_sim scan_sim_selftest
+    check_power_sources check_power_sources_selftest ci-pads xcheck scan_sim scan_sim_selftest
 	@echo "ci: every step passed"
 
 # The RTL's checks at the 120 MHz grade; design and bench again at the 133 MHz grade's clock

@@ -1,9 +1,12 @@
 #!/usr/bin/env python3
 """Supply feed points of the static drop analysis, read from a placed DEF.
 
-Each core supply pad feeds the core ring where its connection meets the ring:
-at the pad's centre along its side, on the ring line of its net on that side.
-Each analog pad feeds its own landing on TopMetal1. With --write the [power]
+A core supply pad whose connection to the core ring is a set of straps of its
+net (TopMetal1 or TopMetal2 stripes at least 10 um wide that run from the ring
+into the pad) feeds the end of each strap inside the pad, 2 um short of it, so
+that the drop analysis carries the straps. A pad that the ring reaches directly
+feeds the ring line of its net at the pad's centre along its side. Each analog
+pad feeds its own landing on TopMetal1. With --write the [power]
 sources of the sign-off configuration are rewritten; with --check they must
 equal the layout's, or the script fails.
 """
@@ -12,6 +15,9 @@ import re
 import sys
 
 PAD_WIDTH = 80.0
+PAD_HEIGHT = 180.0
+STRAP_MIN_WIDTH = 10.0
+STRAP_END_INSET = 2.0
 CORE_PADS = {"sg13g2_IOPadVdd": "VDD", "sg13g2_IOPadVss": "VSS"}
 
 
@@ -59,6 +65,39 @@ def ring_lines(block, dbu):
     return horizontal, vertical
 
 
+def straps(block, dbu):
+    """Stripes on TopMetal1 and TopMetal2 at least STRAP_MIN_WIDTH wide, as
+    (layer, x0, y0, x1, y1) with x0 <= x1 and y0 <= y1"""
+    result = []
+    for match in re.finditer(r"(TopMetal[12]) (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)", block):
+        layer, width, x0, y0, x1, y1 = match.groups()
+        if int(width) / dbu < STRAP_MIN_WIDTH:
+            continue
+        x0, y0 = int(x0) / dbu, int(y0) / dbu
+        x1 = x0 if x1 == "*" else int(x1) / dbu
+        y1 = y0 if y1 == "*" else int(y1) / dbu
+        result.append((layer, min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+    return result
+
+
+def pad_strap_ends(block, dbu, side, x, y):
+    """Feed points at the pad-side ends of the net's straps into one pad, whose
+    cell's origin is x, y on the given side"""
+    points = []
+    for layer, x0, y0, x1, y1 in straps(block, dbu):
+        if side in ("north", "south") and x0 == x1 and x <= x0 <= x + PAD_WIDTH:
+            if side == "north" and y < y1 <= y + PAD_HEIGHT and y0 < y:
+                points.append([layer, round(x0, 2), round(y1 - STRAP_END_INSET, 2)])
+            elif side == "south" and y <= y0 < y + PAD_HEIGHT and y1 > y + PAD_HEIGHT:
+                points.append([layer, round(x0, 2), round(y0 + STRAP_END_INSET, 2)])
+        elif side in ("east", "west") and y0 == y1 and y <= y0 <= y + PAD_WIDTH:
+            if side == "east" and x < x1 <= x + PAD_HEIGHT and x0 < x:
+                points.append([layer, round(x1 - STRAP_END_INSET, 2), round(y0, 2)])
+            elif side == "west" and x <= x0 < x + PAD_HEIGHT and x1 > x + PAD_HEIGHT:
+                points.append([layer, round(x0 + STRAP_END_INSET, 2), round(y0, 2)])
+    return sorted(points, key=lambda point: (point[1], point[2]))
+
+
 def sources(path):
     dbu, (die_x0, die_y0, die_x1, die_y1), pads, nets = read_def(path)
     result = {"VDD": [], "VSS": [], "AVDD": [], "AVSS": []}
@@ -76,7 +115,10 @@ def sources(path):
                 continue
             distances = {"west": x - die_x0, "east": die_x1 - x, "south": y - die_y0, "north": die_y1 - y}
             side = min(distances, key=distances.get)
-            if side in ("north", "south"):
+            ends = pad_strap_ends(nets[net], dbu, side, x, y)
+            if ends:
+                result[net].extend(ends)
+            elif side in ("north", "south"):
                 layer, ring_y = north if side == "north" else south
                 result[net].append([layer, round(x + PAD_WIDTH / 2, 2), ring_y])
             else:
@@ -105,8 +147,9 @@ def sources(path):
         result[net] = sorted(landings)
 
     for net in ("VDD", "VSS"):
-        if len(result[net]) != 6:
-            fail(f"{net} has {len(result[net])} supply pads, not 6")
+        pads_of_net = sum(1 for pad in pads if CORE_PADS.get(pad[1]) == net)
+        if pads_of_net != 6:
+            fail(f"{net} has {pads_of_net} supply pads, not 6")
     return result
 
 

@@ -59,12 +59,14 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches of the scan chains, one at each link between two clock trees whose flops take the same edge; each feeds only the next scan input, and its reset is tied high"
 
-# Supplies enter at their pads: each core pad feeds its ring next to it, and each
-# analog pad the landing of its own strap stack. The points follow the floorplan in
-# flow/settings.tcl and move with it.
+# Supplies enter at their pads: a core pad feeds the ends inside the pad of its
+# straps to the core ring, so that the drop includes them, or the ring beside it
+# where the ring reaches the pad directly, and each analog pad the landing of its
+# own strap stack. scripts/power_sources.py writes the points from the floorplan
+# (make power_sources), and make check_power_sources compares them with the layout.
 [power]
-sources.VDD = [["TopMetal1", 2834.4, 2125], ["TopMetal2", 409, 2424.3], ["TopMetal2", 764, 2424.3], ["TopMetal2", 726, 331.32], ["TopMetal2", 1539, 331.32], ["TopMetal1", 331.2, 2370]]
-sources.VSS = [["TopMetal1", 2819.4, 631], ["TopMetal2", 586, 2409.3], ["TopMetal2", 941, 2409.3], ["TopMetal2", 455, 346.32], ["TopMetal2", 1810, 346.32], ["TopMetal1", 346.2, 386]]
+sources.VDD = [["TopMetal1", 2834.4, 2125], ["TopMetal2", 392.75, 2472.5], ["TopMetal2", 425.25, 2472.5], ["TopMetal2", 747.75, 2472.5], ["TopMetal2", 780.25, 2472.5], ["TopMetal2", 709.75, 283.5], ["TopMetal2", 742.25, 283.5], ["TopMetal2", 1522.75, 283.5], ["TopMetal2", 1555.25, 283.5], ["TopMetal1", 331.2, 2370]]
+sources.VSS = [["TopMetal2", 2864, 637.65], ["TopMetal1", 572.7, 2453], ["TopMetal1", 597.7, 2453], ["TopMetal1", 922.7, 2453], ["TopMetal1", 947.7, 2453], ["TopMetal1", 447.7, 303], ["TopMetal1", 472.7, 303], ["TopMetal1", 1797.7, 303], ["TopMetal1", 1822.7, 303], ["TopMetal2", 302, 392.65]]
 sources.AVDD = [["TopMetal1", 2616.49, 326], ["TopMetal1", 2701.49, 326]]
 sources.AVSS = [["TopMetal1", 2531.49, 326], ["TopMetal1", 2786.49, 326]]
 
