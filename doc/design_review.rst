@@ -545,9 +545,12 @@ runs are runs/020 to runs/024.
      - The sign-off's drop analysis feeds each supply at the core ring, so it
        never sees the pad-to-ring straps that were split for Slt.c.TM2.
      - minor
-     - Their drop was estimated by hand: two 27.5 um straps add 0.7 to
-       1.6 mohm a connection, about 0.01 mV at 17 mA (plan, Power).
-     - Hand estimate only; listed here as not measured by a run
+     - The drop analysis feeds each such pad at the ends of its straps inside
+       the pad, so the straps are in its figures (plan, Power); by hand they
+       add about 0.01 mV at 17 mA.
+     - ``ir`` with those feed points: VDD 3.14 mV, VSS 2.93 mV on the layout
+       of run 026 (run 027); ``check_power_sources`` and its bad case, a
+       strap cut short of its pad, in ``make ci``
    * - 40
      - The database refuses to connect a pin of a cell marked don't-touch, and
        the tree and hold repair must rewire the spare flops' clock and scan

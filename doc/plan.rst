@@ -785,8 +785,13 @@ for one connection show (TopMetal2 at 0.0145 ohm/sq, 2.2 ohm a TopVia2 cut):
 Each of the four VDD pads on these sides carries about a sixth of the core's
 100 mA, which adds 0.01 mV across its connection. Even the whole 100 mA through
 one connection with cuts would add only 0.16 mV. The static drop analysis feeds
-the grid where each pad's connection meets the ring, so its figures leave the
-connections out.
+each of these pads at the ends of its straps inside the pad, so its figures
+carry the connections; a pad that the ring reaches directly is fed on the ring
+beside it (``scripts/power_sources.py``). On the layout of run 026 the drop is
+3.14 mV on VDD and 2.93 mV on VSS fed so, against 3.17 and 2.94 mV fed where
+each connection meets the ring (run 027): the two feed points of a pad's
+straps spread its current over the ring, which outweighs the straps'
+resistance.
 
 The monitor's AVDD and AVSS stay off the core grid. They are sized by
 resistance: 24 mV at 3 mA allows 8 ohm for both rails, so each rail gets at

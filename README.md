@@ -51,8 +51,7 @@ Open, each a row of `tb/pending`: the mutant bar (a 'tool:' row, as since
 release 1.0; 25 of 30 against 26); at 133 MHz the locked bench's monitor test
 on continuous conversions, with the runs that stop on it. Not run on this
 layout: the release runs (`signoff run ... --release`, which leaves the extra
-rules out over 10,000 cells). The drop on the split pad straps is a hand
-estimate, since the sign-off feeds the supplies at the core ring. Hold reads
+rules out over 10,000 cells). Hold reads
 +0.005 ns at both grades (run 026) beyond the specification's 0.05 ns hold
 uncertainty, which the sign-off's figure includes; the path is in shift at
 fast, from an SPI request register into a pose shadow register, since the SPI
