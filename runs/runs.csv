@@ -32,3 +32,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 025-repaired-rtl-layout,2026-12-24,242e9db,final,0.061,0,0.005,0,0,1029390,"layout of the repaired RTL (82 new flops): first layout missed removal at the pixel reset synchronizer's stage2 (-0.144 ns) and hold at g_shadow[8].word[10] (-0.008 ns) in shift at fast; two ECO delay cells, then slack/clocks/electrical pass at both grades; setup +0.061 ns at 7.5 ns, +0.421 ns at 8.333 ns"
 026-release-1.5-signoff,2026-12-24,fda3ac3,signoff,0.061,0,0.005,0,0,1029390,"whole sign-off of release 1.5 from a clean clone with --record: 120 MHz SIGNOFF OPEN 28 passed (mutants tool: row alone, 25/30 and 16/20), 133 MHz SIGNOFF OPEN 25 passed (locked monitor test rows), power 103.61 and 107.6 mW; own checks pass"
 027-release-runs,2026-12-24,4203877,signoff,0.061,0,0.005,0,0,1029390,"release runs (--release) of release 1.5 from a clean clone: 120 MHz SIGNOFF FAIL 29 passed (mutants alone, the tool: row), 133 MHz SIGNOFF FAIL 26 passed (locked monitor test rows); mutant check alone 25/30 and 16/20 again; ir with feed points at the pad straps VDD 3.14 VSS 2.93 mV"
+028-release-1.5-update-signoff,2026-12-24,3bfd86d,signoff,0.061,0,0.005,0,0,1029390,"whole sign-off from a clean clone with --record, layout equal to run 026: 120 MHz SIGNOFF OPEN 28 passed (mutants tool: row alone), 133 MHz SIGNOFF OPEN 25 passed (locked monitor test rows); drop fed at the pad straps VDD 3.14 VSS 2.93 mV; own checks pass; record unchanged"

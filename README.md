@@ -18,27 +18,29 @@ RTL defects (a camera frame under way at the `rst_n` release, the first SPI
 transaction after reset, threshold writes during a frame), each with a test in
 the directed testbench, and is laid out once more from the repaired RTL with
 the release 1.4 flow. `make signoff` from a clean checkout rebuilds it and
-signs off both grades (run 026, clean clone of fda3ac3, record db90fb7).
+signs off both grades (run 028, clean clone of 3bfd86d: the final DEF and the
+record equal those of run 026, record db90fb7; the drop analysis now feeds
+each pad at its straps).
 
 ## Targets
 
 | Target | Specification | 120 MHz grade | 133 MHz grade | Run |
 |---|---|---|---|---|
-| Core clock, setup at slow | 8.333 ns; the grade's 7.5 ns | +0.421 ns | +0.061 ns | run 026 |
-| Hold at fast and slow, both modes | 0 ns | +0.005 ns | +0.005 ns | run 026 |
-| Latency, last pixel to last result | 17,000 cycles | 14,564 | 14,561 | run 026 |
-| Throughput, lane cycles a landmark | 23,200 | 20,724 | 20,724 | run 026 |
-| Power at the workload | 105 mW at 120 MHz | 103.61 mW | 107.6 mW | run 026 |
-| clk insertion, spread | 3.5 ns; spread 1.0 ns (plan, Power plan) | 1.604 to 2.466 ns, 0.862 ns; result port registers 3.200 ns | the same layout | run 026 |
-| pix_clk insertion | 3.5 ns | registers 1.129 to 1.357 ns, capture cluster 2.448 ns | the same layout | run 026 |
-| Static IR drop | 30 mV core, 24 mV monitor | VDD 3.17, VSS 2.94 mV; AVDD 2.36, AVSS 2.03 mV | the same | run 026 |
-| Utilization | 53% | 53.0% | the same | run 026 |
-| DRC with density and the kit's extra rules | clean | clean | main deck clean | run 026 |
-| LVS | clean | 27 of 27 | the same | run 026 |
-| Spare cells | about 40 groups of about 20 | 47 groups, 1,128 cells, 15,350 um2 | the same | runs 020, 026 |
-| Scan chains | 8, full scan | 1,029 to 1,030 flops each, 14 lockup latches, all shift | the same | run 026 |
-| Mutants | 26 of 30, 14 of 20 | **25 of 30** ('tool:' row), 16 of 20 | stops on the monitor test | run 026 |
-| Bench, gate simulation, coverage | every test | pass; 99.75% lines; directed tests pass | the monitor test fails at 7.5 ns (`tb/pending`); directed tests pass | run 026 |
+| Core clock, setup at slow | 8.333 ns; the grade's 7.5 ns | +0.421 ns | +0.061 ns | run 028 |
+| Hold at fast and slow, both modes | 0 ns | +0.005 ns | +0.005 ns | run 028 |
+| Latency, last pixel to last result | 17,000 cycles | 14,564 | 14,561 | run 028 |
+| Throughput, lane cycles a landmark | 23,200 | 20,724 | 20,724 | run 028 |
+| Power at the workload | 105 mW at 120 MHz | 103.61 mW | 107.6 mW | run 028 |
+| clk insertion, spread | 3.5 ns; spread 1.0 ns (plan, Power plan) | 1.604 to 2.466 ns, 0.862 ns; result port registers 3.200 ns | the same layout | run 028 |
+| pix_clk insertion | 3.5 ns | registers 1.129 to 1.357 ns, capture cluster 2.448 ns | the same layout | run 028 |
+| Static IR drop | 30 mV core, 24 mV monitor | VDD 3.14, VSS 2.93 mV, pad straps included; AVDD 2.36, AVSS 2.03 mV | the same | run 028 |
+| Utilization | 53% | 53.0% | the same | run 028 |
+| DRC with density and the kit's extra rules | clean | clean | main deck clean | run 028 |
+| LVS | clean | 27 of 27 | the same | run 028 |
+| Spare cells | about 40 groups of about 20 | 47 groups, 1,128 cells, 15,350 um2 | the same | runs 020, 028 |
+| Scan chains | 8, full scan | 1,029 to 1,030 flops each, 14 lockup latches, all shift | the same | run 028 |
+| Mutants | 26 of 30, 14 of 20 | **25 of 30** ('tool:' row), 16 of 20 | stops on the monitor test | run 028 |
+| Bench, gate simulation, coverage | every test | pass; 99.75% lines; directed tests pass | the monitor test fails at 7.5 ns (`tb/pending`); directed tests pass | run 028 |
 
 ## Closed and open
 
@@ -49,10 +51,10 @@ acceptance, soft resets, SPI timing and the same-cycle rules.
 
 Open, each a row of `tb/pending`: the mutant bar (a 'tool:' row, as since
 release 1.0; 25 of 30 against 26); at 133 MHz the locked bench's monitor test
-on continuous conversions, with the runs that stop on it. Not run on this
-layout: the release runs (`signoff run ... --release`, which leaves the extra
-rules out over 10,000 cells). Hold reads
-+0.005 ns at both grades (run 026) beyond the specification's 0.05 ns hold
+on continuous conversions, with the runs that stop on it. The release runs
+(`make signoff SIGNOFF_FLAGS=--release`, which leaves the extra rules out over
+10,000 cells) fail on these rows alone: 29 checks pass at 120 MHz and 26 at
+133 MHz (run 027). Hold reads +0.005 ns at both grades (run 028) beyond the specification's 0.05 ns hold
 uncertainty, which the sign-off's figure includes; the path is in shift at
 fast, from an SPI request register into a pose shadow register, since the SPI
 registers take clk there through the SPI clock mux's test input, which hangs
