@@ -50,9 +50,18 @@ What is signed off: at 120 MHz (``signoff/kauri_trn.toml``, extra rules on)
 SIGNOFF OPEN with 28 checks passed and only the mutant bar's 'tool:' row open
 (25 of 30 against 26), power 103.61 mW against 105; at 133 MHz SIGNOFF OPEN
 with 25 passed, open the locked monitor test at 7.5 ns and the runs that stop
-on it, power 107.6 mW. The release runs (``--release``) were not run on this
-layout. The directed tests of the three repairs and of two mutant survivors
-pass at both grades' clocks, and CI runs them.
+on it, power 107.6 mW. The release runs (``--release``, run 027) fail on
+those pending rows alone, with 29 checks passed at 120 MHz and 26 at 133 MHz.
+The directed tests of the three repairs and of two mutant survivors pass at
+both grades' clocks, and CI runs them.
+
+A later sign-off of the same layout (run 028, clean clone of 3bfd86d, whose
+final DEF equals run 026's) gives the same verdicts and record. It feeds the
+static drop analysis at the pad ends of each core pad's straps to the ring, so
+the straps are in its figures (VDD 3.14 mV, VSS 2.93 mV). The threshold test
+now fails a frame that takes a write made during it, as the interface's
+Ordering requires, and CI applies it to RTL whose threshold copies follow the
+host's values.
 
 The release 1.3 ECO's scripts, patches and configurations stand in ``eco/``,
 outside the build and CI; they run at commit 89966f2. Release 1.4 stays
