@@ -54,9 +54,9 @@ release 1.0; 25 of 30 against 26); at 133 MHz the locked bench's monitor test
 on continuous conversions, with the runs that stop on it. The release runs
 (`make signoff SIGNOFF_FLAGS=--release`, which leaves the extra rules out over
 10,000 cells) fail on these rows alone: 29 checks pass at 120 MHz and 26 at
-133 MHz (run 027). Hold reads +0.005 ns at both grades (run 028) beyond the specification's 0.05 ns hold
-uncertainty, which the sign-off's figure includes; the path is in shift at
-fast, from an SPI request register into a pose shadow register, since the SPI
+133 MHz (run 027). Hold reads +0.005 ns at both grades (run 028) beyond the
+specification's 0.05 ns hold uncertainty, which the sign-off's figure
+includes; the path is in shift at fast, from an SPI request register into a pose shadow register, since the SPI
 registers take clk there through the SPI clock mux's test input, which hangs
 early for spi_miso's budget.
 
