@@ -2,7 +2,7 @@
 
 SYNTH_NETLIST := $(OUT)/1_synth.v
 SYNTH_THREADS := $(shell t=$(THREADS); echo $$(( t < 8 ? t : 8 )))
-KIT_IO_LIB    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+IO_LIB         = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 ANALOG_PAD_LIB := signoff/sg13g2_IOPadAnalog.lib
 
 .PHONY: equiv
@@ -17,7 +17,7 @@ $(STAMPS)/lanes: FORCE
 $(SYNTH_NETLIST): $(STAMPS)/rtl.sha $(STAMPS)/sdc.sha $(STAMPS)/views.sha $(STAMPS)/lanes $(ANALOG_PAD_LIB) tools/synth.tcl
 	@mkdir -p $(OUT)/reports $(OUT)/logs
 	rm -rf $(OUT)/synth_hints
-	gatesyn tools/synth.tcl $(OUT) $(LANES) $(SYNTH_THREADS) $(KIT_IO_LIB) $(ANALOG_PAD_LIB) constraints/func.sdc $(RTL_FILES) \
+	gatesyn tools/synth.tcl $(OUT) $(LANES) $(SYNTH_THREADS) $(IO_LIB) $(ANALOG_PAD_LIB) constraints/func.sdc $(RTL_FILES) \
 	    > $(OUT)/logs/1_synth.log 2>&1 || { tail -n 20 $(OUT)/logs/1_synth.log; exit 1; }
 	@grep -h "FLOW-040" $(OUT)/logs/1_synth.log || true
 	@cat $(OUT)/reports/synth_counts.rpt

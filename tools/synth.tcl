@@ -10,10 +10,11 @@ set_thread_count $threads
 
 # Libraries at the slow corner, macros last
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-# The analog pad's own view comes ahead of the kit's pad library, whose view of
-# that cell has a pad-to-pad arc of 1000 ns that the mapper refuses (MAP-001)
-read_liberty $analog_pad_lib
+# Pads: the platform's library at the core's 1.08 V, which leaves the analog pad
+# out, and that pad's own view. The kit's view of the analog pad has a pad-to-pad
+# arc of 1000 ns that the mapper refuses (MAP-001). Each cell has one view.
 read_liberty $io_lib
+read_liberty $analog_pad_lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
