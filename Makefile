@@ -52,7 +52,8 @@ clean:
 # and the two mutants they must reject,
 # the counters' unit bench, the flow through global placement, equivalence of the placed netlist, early sign-off, the floorplan
 # rules, the supply feed points and the pad list against the layout, the
-# four-state reset check and the scan shift through every chain
+# four-state reset check, the scan shift through every chain and one Liberty
+# view of each cell at each corner
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_CONFIG_133 := signoff/$(DESIGN)_133.toml
 # The feed points stand in the part of the configuration that every one shares
@@ -84,8 +85,30 @@ check_power_sources_selftest: $(POWER_SOURCES_DEF)
 	    { cat $(BUILD)/selftest/short_strap.log; echo "the feed point check failed for another reason"; exit 1; }; \
 	grep "^FAIL" $(BUILD)/selftest/short_strap.log
 
+# Each cell has one Liberty view at each corner, in the layout's lists and in
+# every timing session of the sign-off runs
+.PHONY: check_liberty_once check_liberty_once_selftest check_liberty_signoff
+
+check_liberty_once: ci-early
+	scripts/check_liberty_once.py --flow $(BUILD)/signoff/ci-early $(BUILD)/signoff/ci-early-133
+
+check_liberty_signoff:
+	scripts/check_liberty_once.py $(BUILD)/signoff/$(DESIGN) $(BUILD)/signoff/$(DESIGN)_133
+
+# The kit's pad library, the platform's at 1.35 V and the analog pad's own view
+# in one list define the pads twice: the check must fail on that list
+check_liberty_once_selftest:
+	@rm -rf $(BUILD)/selftest/liberty_twice
+	tests/cases/liberty_twice.sh $(BUILD)/selftest/liberty_twice
+	@if scripts/check_liberty_once.py $(BUILD)/selftest/liberty_twice > $(BUILD)/selftest/liberty_twice.log 2>&1; then \
+	    echo "the Liberty check passed a list that defines the pads twice"; exit 1; \
+	fi; \
+	grep -q "sg13g2_IOPadAnalog is defined in" $(BUILD)/selftest/liberty_twice.log || \
+	    { cat $(BUILD)/selftest/liberty_twice.log; echo "the Liberty check failed for another reason"; exit 1; }; \
+	tail -n 1 $(BUILD)/selftest/liberty_twice.log
+
 ci: ci-function directed_bench directed_bench_133 directed_selftest unit_bench unit_bench_selftest bench_selftest place equiv ci-early check_floorplan check_floorplan_selftest \
-    check_power_sources check_power_sources_selftest ci-pads xcheck scan_sim scan_sim_selftest
+    check_power_sources check_power_sources_selftest check_liberty_once check_liberty_once_selftest ci-pads xcheck scan_sim scan_sim_selftest
 	@echo "ci: every step passed"
 
 # The RTL's checks at the 120 MHz grade; design and bench again at the 133 MHz grade's clock
@@ -133,6 +156,7 @@ signoff:
 	@status=0; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) layout_checks layout_checks_selftest || status=1; \
+	$(MAKE) check_liberty_signoff || status=1; \
 	$(MAKE) scan_sim NETLIST=$(OUT)/6_final.v SCAN_CHAINS=$(OUT)/scan_chains.txt || status=1; \
 	$(MAKE) xcheck NETLIST=$(OUT)/6_final.v || status=1; \
 	$(MAKE) sram_power_check sram_power_check_selftest || status=1; \

@@ -2,6 +2,10 @@
 
 set strap_width 10.0
 set landing_length 12.0
+# The pad cell's own Via2 array reaches 0.05 um below its top edge, and the
+# landing's cut arrays start 0.5 um above that edge: an array of more than three
+# rows and columns keeps 0.29 um to other cuts (V2.b1), any cut 0.22 um (V2.b)
+set landing_cut_gap 0.5
 
 set avdd [$block findNet AVDD]
 set avss [$block findNet AVSS]
@@ -40,7 +44,7 @@ foreach pad {u_pad_avss_0 u_pad_avdd_0 u_pad_avdd_1 u_pad_avss_1} {
     strap $net TopMetal1 $x0 $y1 $x1 $stack_top
     set cuts {}
     foreach cut_layer {Via2 Via3 Via4 TopVia1} {
-        lappend cuts $cut_layer [via_array $net $cut_layer $x0 $y1 $x1 $top]
+        lappend cuts $cut_layer [via_array $net $cut_layer $x0 [expr {$y1 + $landing_cut_gap}] $x1 $top]
     }
     if {$net eq $avdd} {
         via_array $net TopVia2 $x0 $avdd_bus_y0 $x1 $avdd_bus_y1

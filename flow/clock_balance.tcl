@@ -518,7 +518,13 @@ foreach {clock skip_pattern} {clk {} pix_clk u_core.u_pixel_rx.capture_*} {
                 }
                 set x [mean [lmap iterm $iterms {lindex [pin_location $iterm] 0}]]
                 set y [mean [lmap iterm $iterms {lindex [pin_location $iterm] 1}]]
+                set tree_nets $hang_nets
+                if {$pattern in $pad_clock_pins} {
+                    set pad_pin [[$block findInst u_pad_clk] findITerm p2c]
+                    set hang_nets [list [list [$pad_pin getNet] [get_property [get_pins u_pad_clk/p2c] arrival_max_rise] {*}[pin_location $pad_pin]]]
+                }
                 set net_name [hang_pins early_$early $iterms $pins [expr {$target - $lead - $hang_delay}] $x $y 1]
+                set hang_nets $tree_nets
                 if {$net_name eq {}} {
                     error "no tree net has room for $pattern"
                 }

@@ -72,9 +72,12 @@ foreach {pin_name cell} $hold_delay_pins {
 
 # Setup at slow
 # Cells of the routed layout resized where the sign-off's timing misses, as
-# instance and cell. Release 1.0 made two adder stages of the correlator
-# statistics larger here, by names that the layout of release 1.1 no longer has.
-set setup_resizes {}
+# instance and cell. On the layout of runs/029 the Harris gradient's bit 25 fans
+# out through a buf_1 and an or2_1 into the history sums, 0.053 ns short at 7.5 ns.
+set setup_resizes {
+    rebuffer9174 sg13g2_buf_4
+    _43321_ sg13g2_or2_2
+}
 foreach {inst_name master} $setup_resizes {
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} {
@@ -94,14 +97,6 @@ foreach {inst_name master} $setup_resizes {
 # empty since the tree was built to a wider window.
 set leaf_table [file join [file dirname [info script]] clock_leaf_delays.txt]
 set eco_cells [dict keys $setup_resizes]
-set decap_bins [dict create]
-set decap_bin_size 20.0
-foreach inst [$block getInsts] {
-    if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
-        lassign [$inst getLocation] x y
-        dict lappend decap_bins [list $y [expr {int($x / $dbu / $decap_bin_size)}]] $inst
-    }
-}
 set rows_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set rows_bottom [tcl::mathfunc::min {*}[lmap row [$block getRows] {lindex [$row getOrigin] 1}]]
 
@@ -110,45 +105,90 @@ proc row_of {y} {
     return [expr {$::rows_bottom + round(($y - $::rows_bottom) / double($::rows_height)) * $::rows_height}]
 }
 
-# Takes out the decaps nearest x y, first in its own row and the rows beside it,
-# then further out, until they free twice a cell's width
-proc make_room {x y width} {
-    set bin [expr {int($x / $::dbu / $::decap_bin_size)}]
-    set freed 0
-    for {set reach 1} {$reach <= 6 && $freed < 2 * $width} {incr reach} {
-        set candidates {}
-        for {set row_offset -$reach} {$row_offset <= $reach} {incr row_offset} {
-            set row_y [expr {$y + $row_offset * $::rows_height}]
-            for {set bin_offset -$reach} {$bin_offset <= $reach} {incr bin_offset} {
-                set key [list $row_y [expr {$bin + $bin_offset}]]
-                if {![dict exists $::decap_bins $key]} {
-                    continue
-                }
-                foreach inst [dict get $::decap_bins $key] {
-                    lassign [$inst getLocation] decap_x decap_y
-                    lappend candidates [list [expr {abs($decap_x - $x) + 2 * abs($decap_y - $y)}] $inst $key]
-                }
-            }
+# Row segments by height, as start, end, site width and orientation
+set row_spans [dict create]
+foreach row [$block getRows] {
+    lassign [$row getOrigin] row_x row_y
+    set site_width [[$row getSite] getWidth]
+    dict lappend row_spans $row_y [list $row_x [expr {$row_x + [$row getSiteCount] * $site_width}] $site_width [$row getOrient]]
+}
+
+# The standard cells of each row as start, end, decap or not, and instance. The
+# ECO's new and widened cells are left out: they get their places from make_room.
+set row_cells {}
+proc index_rows {} {
+    set ::row_cells [dict create]
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {![string match CORE* [$master getType]] || [$inst getName] in $::eco_cells
+            || [string match pixel_reset_delay_* [$inst getName]] || [string match hold_delay* [$inst getName]]} {
+            continue
         }
-        foreach entry [lsort -integer -index 0 $candidates] {
-            if {$freed >= 2 * $width} {
-                break
-            }
-            lassign $entry distance inst key
-            incr freed [[$inst getMaster] getWidth]
-            dict set ::decap_bins $key [lsearch -all -inline -not -exact [dict get $::decap_bins $key] $inst]
-            odb::dbInst_destroy $inst
-            incr ::decaps_removed
-        }
-    }
-    if {$freed < 2 * $width} {
-        error "eco: no room for a clock leaf cell at [expr {$x / $::dbu}] [expr {$y / $::dbu}]"
+        lassign [$inst getLocation] x y
+        dict lappend ::row_cells $y [list $x [expr {$x + [$master getWidth]}] [string match sg13g2_decap_* [$master getName]] $inst]
     }
 }
 
+# Finds the nearest stretch of a row, in the row of y or up to six rows away,
+# that holds only decaps and empty sites and is a cell's width long; takes out
+# its decaps and returns its start, row and orientation, so that each new cell
+# has a place of its own before legalisation
+proc make_room {x y width} {
+    if {$::row_cells eq {}} {
+        index_rows
+    }
+    set best {}
+    for {set offset -6} {$offset <= 6} {incr offset} {
+        set row_y [expr {$y + $offset * $::rows_height}]
+        if {![dict exists $::row_spans $row_y] || ![dict exists $::row_cells $row_y]} {
+            continue
+        }
+        set cells [lsort -integer -index 0 [dict get $::row_cells $row_y]]
+        foreach span [dict get $::row_spans $row_y] {
+            lassign $span span_x0 span_x1 site orient
+            set run_start $span_x0
+            foreach cell [concat $cells [list [list $span_x1 $span_x1 0 {}]]] {
+                lassign $cell cell_x0 cell_x1 decap
+                if {$cell_x1 <= $span_x0 || $cell_x0 > $span_x1 || $decap} {
+                    continue
+                }
+                set run_end [expr {min($cell_x0, $span_x1)}]
+                if {$run_end - $run_start >= $width} {
+                    set start [expr {$run_start + round((min(max($x - $width / 2, $run_start), $run_end - $width) - $run_start) / double($site)) * $site}]
+                    if {$start + $width > $run_end} {
+                        set start [expr {$start - $site}]
+                    }
+                    set cost [expr {abs($start + $width / 2 - $x) + 2 * abs($row_y - $y)}]
+                    if {$best eq {} || $cost < [lindex $best 0]} {
+                        set best [list $cost $start $row_y $orient]
+                    }
+                }
+                set run_start [expr {max($run_start, $cell_x1)}]
+            }
+        }
+    }
+    if {$best eq {}} {
+        error "eco: no room for a cell of [expr {$width / double($::dbu)}] um near [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]"
+    }
+    lassign $best cost start row_y orient
+    set kept {}
+    foreach cell [dict get $::row_cells $row_y] {
+        lassign $cell cell_x0 cell_x1 decap inst
+        if {$decap && $cell_x0 < $start + $width && $cell_x1 > $start} {
+            odb::dbInst_destroy $inst
+            incr ::decaps_removed
+        } else {
+            lappend kept $cell
+        }
+    }
+    lappend kept [list $start [expr {$start + $width}] 0 {}]
+    dict set ::row_cells $row_y $kept
+    return [list $start $row_y $orient]
+}
+
 set decaps_removed 0
-# Room for the cells that the edits above added or widened, so that they move
-# only as far as the nearest taken-out decap
+# Each cell that the edits above added or widened goes into the nearest stretch
+# of decaps and empty sites that fits it
 set widened {}
 foreach inst [$block getInsts] {
     if {[string match pixel_reset_delay_* [$inst getName]] || [string match hold_delay* [$inst getName]]
@@ -158,7 +198,10 @@ foreach inst [$block getInsts] {
 }
 foreach inst $widened {
     lassign [$inst getLocation] x y
-    make_room $x [row_of $y] [[$inst getMaster] getWidth]
+    lassign [make_room $x [row_of $y] [[$inst getMaster] getWidth]] place_x place_y place_orient
+    $inst setLocation $place_x $place_y
+    $inst setOrient $place_orient
+    puts [format "eco: %s placed %.1f um from where it was inserted" [$inst getName] [expr {(abs($place_x - $x) + abs($place_y - $y)) / double($dbu)}]]
 }
 set leaf_cells 0
 set leaf_rows 0
@@ -204,7 +247,7 @@ while {[gets $table line] >= 0} {
         if {$master eq "NULL"} {
             error "eco: no cell $cell in the clock leaf table"
         }
-        make_room $x $y [$master getWidth]
+        lassign [make_room $x $y [$master getWidth]] place_x place_y place_orient
         set name clock_leaf_$leaf_cells
         set inst [odb::dbInst_create $block $master $name]
         set net [odb::dbNet_create $block ${name}_clock]
@@ -214,7 +257,8 @@ while {[gets $table line] >= 0} {
         [$inst findITerm A] connect $source
         [$inst findITerm X] connect $net
         $input connect $net
-        $inst setLocation $x $y
+        $inst setLocation $place_x $place_y
+        $inst setOrient $place_orient
         $inst setPlacementStatus PLACED
         $inst setDoNotTouch $kept
         lappend eco_cells $name
@@ -257,7 +301,7 @@ dict for {inst place} $free_places {
     lassign [$inst getLocation] new_x new_y
     set moved [expr {(abs($new_x - $x) + abs($new_y - $y)) / double($dbu)}]
     if {$moved > 10.0} {
-        puts [format "eco: %s moved %.1f um in legalisation" [$inst getName] $moved]
+        error [format "eco: %s moved %.1f um in legalisation" [$inst getName] $moved]
     }
 }
 check_placement -verbose

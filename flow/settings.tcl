@@ -13,29 +13,30 @@ set ::env(ADDITIONAL_LEFS) [list \
     $kit_dir/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
     $kit_dir/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef]
 # Timing reads what the sign-off reads: the platform's cell and 512x64 SRAM
-# views, the kit's other SRAMs, and for the pads the kit's view followed by the
-# platform's, whose arcs the sign-off times
+# views, the kit's other SRAMs, the platform's pad views at the core's own supply
+# (1.08, 1.2 and 1.32 V) and the analog pad's own view. Each cell is defined
+# once at each corner: the platform's pad libraries leave the analog pad out.
 set ::env(SLOW_LIB_FILES) [list \
     $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $kit_dir/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+    $::env(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+    signoff/sg13g2_IOPadAnalog.lib \
     $::env(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
     $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
-    $kit_dir/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
-    $::env(PLATFORM_DIR)/lib/sg13g2_io_slow_1p35V_3p0V_125C.lib]
+    $kit_dir/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib]
 set ::env(FAST_LIB_FILES) [list \
     $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-    $kit_dir/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+    $::env(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+    signoff/sg13g2_IOPadAnalog.lib \
     $::env(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
     $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
-    $kit_dir/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib \
-    $::env(PLATFORM_DIR)/lib/sg13g2_io_fast_1p65V_3p6V_m40C.lib]
+    $kit_dir/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib]
 set ::env(TYP_LIB_FILES) [list \
     $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-    $kit_dir/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+    $::env(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+    signoff/sg13g2_IOPadAnalog.lib \
     $::env(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
     $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
-    $kit_dir/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
-    $::env(PLATFORM_DIR)/lib/sg13g2_io_typ_1p5V_3p3V_25C.lib]
+    $kit_dir/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib]
 # Our own views carry the sign-off corner names
 set view_corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
 set view_corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
@@ -161,13 +162,16 @@ set shared_margin 0.05
 # res_phase_clk muxes, which bring the monitor interface and the result port
 # registers near the mean of the other registers in shift
 set early_clock_pins {
-    {u_core.u_regfile.irq$_DFF_PP0_/CLK} 1.0
+    {u_core.u_regfile.irq$_DFF_PP0_/CLK} 1.4
     u_core.u_clock_reset.u_spi_clk_mux.u_cell/A1 1.6
     {u_core.u_clock_reset.res_phase_q$_DFF_NP0_/CLK} 1.0
     {u_core.u_clock_reset.mon_div*/CLK} 1.6
     u_core.u_clock_reset.u_mon_clk_mux.u_cell/A1 1.0
     u_core.u_clock_reset.u_res_phase_mux.u_cell/A1 0.8
 }
+# The irq register hangs on the clock pad's own net, ahead of the tree's first
+# buffer, since its pad into 5 pF leaves no room for the tree's root buffers
+set pad_clock_pins {{u_core.u_regfile.irq$_DFF_PP0_/CLK}}
 # miso_q, on the falling edge of the SPI clock, takes its inverter's clock straight
 # from the SPI clock mux, for spi_miso's budget in shift, where that mux gives clk
 set root_clock_pins {{u_core.u_spi_slave.miso_q$_DFF_NP0_/CLK}}
@@ -204,17 +208,17 @@ set shift_hold_margin 0.12
 # the func bound to -0.488 ns (runs/021), so the chain is off and a pin that
 # hold repair leaves short gets its own cells below.
 set pixel_reset_delay_cells {}
-# Hold and removal at fast, from the sign-off on the layouts of release 1.4:
-# spi_cs_n into its synchronizer, 2 ps short in shift, and rst_n into the pixel
-# reset synchronizer's first stage, 0.172 ns short of removal in shift where
-# hold repair had put four buffers alone (runs/022). On the layout of release
-# 1.5 the second stage read -0.144 ns of removal in shift, and one pose shadow
-# bit -0.008 ns of hold in shift, behind the SPI clock's early test mux (runs/025)
+# Hold and removal at fast, where the sign-off's extraction reads a pin short
+# after the flow's own repair: spi_cs_sync's first stage in shift, the pixel
+# reset synchronizer's reset pins for removal in shift, and two pose shadow bits
+# in shift behind the SPI clock's early test mux. Each reset pin takes one cell,
+# since a second on the first stage cost 0.155 ns of recovery in func at 7.5 ns
+# against +0.600 ns of removal in shift (runs/029).
 set hold_delay_pins {
     {u_core.u_clock_reset.u_spi_cs_sync.stage1$_DFF_P_/D} sg13g2_dlygate4sd1_1
     {u_core.u_clock_reset.u_pix_rst_sync.stage1$_DFF_PN0_/RESET_B} sg13g2_dlygate4sd3_1
-    {u_core.u_clock_reset.u_pix_rst_sync.stage1$_DFF_PN0_/RESET_B} sg13g2_dlygate4sd1_1
     {u_core.u_clock_reset.u_pix_rst_sync.stage2$_DFF_PN0_/RESET_B} sg13g2_dlygate4sd3_1
+    {u_core.u_regfile.g_shadow\[8\].word\[9\]$_DFF_PP0_/D} sg13g2_dlygate4sd1_1
     {u_core.u_regfile.g_shadow\[8\].word\[10\]$_DFF_PP0_/D} sg13g2_dlygate4sd1_1
 }
 

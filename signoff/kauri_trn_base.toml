@@ -1,18 +1,5 @@
 # Kauri-TRN chip sign-off, the implementation's part that every configuration
-# shares: corners, macros, listed cases, crossings and supply feed points
-
-# Pad cells at each corner: the kit's libraries at the core's 1.2 V
-[[corner]]
-name = "slow_1p08V_125C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
-
-[[corner]]
-name = "typ_1p20V_25C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
-
-[[corner]]
-name = "fast_1p32V_m40C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+# shares: macros, listed cases, crossings and supply feed points
 
 # Kit SRAMs
 [[macro]]
@@ -32,9 +19,13 @@ gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
 lib = { slow = "signoff/sg13g2_IOPadAnalog.lib", typical = "signoff/sg13g2_IOPadAnalog.lib", fast = "signoff/sg13g2_IOPadAnalog.lib" }
 model = ["signoff/sg13g2_IOPadAnalog.v"]
 
-# The kit's pad cells and bond pads, which the layout places and the sign-off reads by their LEF and GDS
+# The kit's pad cells and bond pads, which the layout places and the sign-off
+# reads by their LEF and GDS. The pads' Liberty is the platform's at the core's
+# own supply at each corner (1.08, 1.2 and 1.32 V), as the layout reads it; it
+# leaves the analog pad out, so that each cell has one view at each corner.
 [[macro]]
 name = "sg13g2_io"
+lib = { slow = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
 
 [[macro]]
 name = "bondpad_70x70"
@@ -77,8 +68,9 @@ sources.AVSS = [["TopMetal1", 2531.49, 326], ["TopMetal1", 2786.49, 326]]
 name = ["u_core.u_pixel_rx.capture_*"]
 reason = "pixel capture clock delayed on purpose to centre sampling in the 4.5 to 10.8 ns window of the pixel port"
 
-# The irq register takes its clock about 1.0 ns ahead of the other registers, for
-# its output: its pad into the 5 pF board load takes over 3 ns of the port's budget
+# The irq register takes its clock from the clock pad's own net, about 1.3 ns
+# ahead of the other registers, for its output: its pad into the 5 pF board load
+# takes over 3.5 ns of the port's budget at slow
 [[timing.offset]]
 name = ["u_core.u_regfile.irq$_DFF_PP0_"]
 reason = "irq register clocked early on purpose for the output budget of the irq pad into 5 pF"
