@@ -347,14 +347,20 @@ Supplies and levels
      - 1.08, 1.2 and 1.32 V in the monitor's Liberty
 
 Every signal pad is a kit I/O cell on the IOVDD ring, so the signal pins switch
-between IOVSS and IOVDD. The kit's pad libraries, which every timing figure here
+between IOVSS and IOVDD. The pad libraries, which every timing figure here
 uses, are characterized with IOVDD at 3.0, 3.3 and 3.6 V. The AVDD and AVSS pads
 are the kit's analog pads. They carry the monitor's supply through their pad
 pin on straps of their own and stay off the core grid. Nothing in this project
 sets an order among the three supplies.
 
-Synthesis, layout and sign-off read the kit's pad libraries as installed. For
-``sg13g2_IOPadAnalog`` alone they read a view of the project's own,
+Synthesis, layout and sign-off time the pads with the flow platform's pad
+libraries at the core's own supply (1.08, 1.2 and 1.32 V with IOVDD at 3.0, 3.3
+and 3.6 V), which are the kit's libraries without ``sg13g2_IOPadAnalog`` and without
+the kit's don't-use marks. The
+libraries for a 1.35, 1.5 or 1.65 V core are not read. Each cell then has one
+view at each corner, which ``make check_liberty_once`` (layout and early
+sign-off) and ``make check_liberty_signoff`` (sign-off runs) check. For
+``sg13g2_IOPadAnalog`` they read a view of the project's own,
 ``signoff/sg13g2_IOPadAnalog.lib`` with the model
 ``signoff/sg13g2_IOPadAnalog.v``, which the sign-off's configuration names in a
 ``[[macro]]`` entry of its own. It holds the kit's pins, directions and pin

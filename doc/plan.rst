@@ -599,6 +599,13 @@ after the divider's clock, so the divider's flops hang early on the tree. On the
 routed layout its falling edge reaches the interface registers 3.09 to 3.10 ns
 after the pad at slow (the clock-tree check on the extracted wires of run 026).
 
+The irq register drives the irq pad, which takes 3.57 ns into the board's 5 pF
+at slow, against a budget of 70% of the period. It takes its clock from the
+clock pad's own net, ahead of the tree's first buffer, through a buffer of its
+own and a second one beside the register. Its edge arrives 0.64 ns after the
+pad at slow, where the other clk registers take 1.66 to 2.52 ns (the clock-tree
+check on the extracted wires of run 029).
+
 The balance works from placement estimates, and extraction moves the leaves
 unevenly. Releases 1.1 to 1.3 kept a spread of 0.5 ns, which the tree alone
 missed on extracted wires, so the final stage applied a table of leaf edits
@@ -799,6 +806,11 @@ most about 3 ohm, with at least 60 cuts on each of Via2 to Via4 and 10 on
 TopVia1 at each pad, and straps of at least 10 um on TopMetal1 and TopMetal2
 around the monitor's flanks to its north pins, which its abstract puts on
 TopMetal1. The analog pads join through their pad pin, never through padres.
+Each landing's cut arrays start 0.5 um above the pad cell's top edge, because
+the pad's own Via2 array reaches to 0.05 um below that edge and a cut in an
+array keeps 0.29 um from other cuts (V2.b1). The sign-off's DRC does not see
+the cuts inside the kit's cells, so the kit's decks were run on a window of the
+four analog pads for this spacing (runs/029).
 
 Fill
 ----

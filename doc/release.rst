@@ -1,6 +1,42 @@
 Kauri-TRN releases
 ==================
 
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5's RTL laid out again after two faults of its layout
+that its sign-off did not show (runs/029). The chip's pins, registers, pads,
+outline and macro places are unchanged.
+
+- Pad timing: every corner read the pad cells from two libraries, and the arcs
+  timed were those for a 1.35, 1.5 or 1.65 V core. Synthesis, layout and
+  sign-off now read the pad libraries at the core's own supply, with each cell
+  defined once at each corner, which ``make check_liberty_once`` and ``make
+  check_liberty_signoff`` check.
+- Analog pads: the cut arrays of each pad's strap landing came 0.195 um from
+  the pad cell's own Via2 array (V2.b, V2.b1). They now start 0.5 um above the
+  pad's edge. The kit's decks on a window of the four pads find no V2 marker.
+- irq: its pad is about 0.4 ns slower at the 1.08 V corner, so the irq register
+  takes its clock from the clock pad's own net, 0.64 ns after the pad at slow.
+- ECO: each added or widened cell goes into the nearest stretch of decaps and
+  empty sites that fits it. The pixel reset synchronizer's first stage has one
+  delay cell in place of two, one more pose shadow bit has one, and two cells
+  of a Harris gradient fan-out are larger.
+
+The commits:
+
+- Layout: built and signed off from a clean clone of 46fa1d0 (run 029).
+- Record: 9b5bf45 (``runs/signoff.csv``, rows ``kauri_trn`` and
+  ``kauri_trn_133``).
+
+What is signed off: at 120 MHz (``signoff/kauri_trn.toml``, extra rules on)
+SIGNOFF OPEN with 28 checks passed and only the mutant bar's 'tool:' row open
+(25 of 30 against 26), setup +0.438 ns, hold +0.004 ns, power 103.44 mW
+against 105; at 133 MHz SIGNOFF OPEN with 25 passed, open the locked monitor test at 7.5 ns
+and the runs that stop on it, setup +0.023 ns at the irq port, power
+107.41 mW.
+CI passed on 8812702.
+
 Release 1.5
 -----------
 

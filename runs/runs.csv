@@ -33,3 +33,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 026-release-1.5-signoff,2026-12-24,fda3ac3,signoff,0.061,0,0.005,0,0,1029390,"whole sign-off of release 1.5 from a clean clone with --record: 120 MHz SIGNOFF OPEN 28 passed (mutants tool: row alone, 25/30 and 16/20), 133 MHz SIGNOFF OPEN 25 passed (locked monitor test rows), power 103.61 and 107.6 mW; own checks pass"
 027-release-runs,2026-12-24,4203877,signoff,0.061,0,0.005,0,0,1029390,"release runs (--release) of release 1.5 from a clean clone: 120 MHz SIGNOFF FAIL 29 passed (mutants alone, the tool: row), 133 MHz SIGNOFF FAIL 26 passed (locked monitor test rows); mutant check alone 25/30 and 16/20 again; ir with feed points at the pad straps VDD 3.14 VSS 2.93 mV"
 028-release-1.5-update-signoff,2026-12-24,3bfd86d,signoff,0.061,0,0.005,0,0,1029390,"whole sign-off from a clean clone with --record, layout equal to run 026: 120 MHz SIGNOFF OPEN 28 passed (mutants tool: row alone), 133 MHz SIGNOFF OPEN 25 passed (locked monitor test rows); drop fed at the pad straps VDD 3.14 VSS 2.93 mV; own checks pass; record unchanged"
+029-pad-libraries-signoff,2026-12-25,46fa1d0,signoff,0.023,0,0.004,0,0,1027339,"pads timed at the core's own supply with one Liberty view of each cell, analog landing cuts 0.5 um clear of the pad's Via2, irq register on the clock pad's net, ECO cells in whole gaps; whole sign-off from a clean clone with --record: 120 MHz SIGNOFF OPEN 28 passed (mutants tool: row alone), 133 MHz SIGNOFF OPEN 25 passed (locked monitor test rows); power 103.44 and 107.41 mW; kit decks on the analog pads' window: no V2 marker; own checks pass"

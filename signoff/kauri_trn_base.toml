@@ -68,9 +68,9 @@ sources.AVSS = [["TopMetal1", 2531.49, 326], ["TopMetal1", 2786.49, 326]]
 name = ["u_core.u_pixel_rx.capture_*"]
 reason = "pixel capture clock delayed on purpose to centre sampling in the 4.5 to 10.8 ns window of the pixel port"
 
-# The irq register takes its clock from the clock pad's own net, about 1.3 ns
-# ahead of the other registers, for its output: its pad into the 5 pF board load
-# takes over 3.5 ns of the port's budget at slow
+# The irq register takes its clock from the clock pad's own net, 1.0 to 1.9 ns
+# ahead of the other registers, for its output: its pad into the 5 pF board
+# load takes over 3.5 ns of the port's budget at slow
 [[timing.offset]]
 name = ["u_core.u_regfile.irq$_DFF_PP0_"]
 reason = "irq register clocked early on purpose for the output budget of the irq pad into 5 pF"
