@@ -78,10 +78,10 @@ board driver and load of the constraints.
 The views' parasitics are extracted as the sign-off extracts them: by openroad
 from the final DEF (``flow/views_extract.tcl``), with the kit's rules and the cut
 layers at the technology LEF's resistances (Via3, whose value the LEF leaves
-commented out, at the 20 ohms of the other cuts). On the layout of run 026 the
-views' timing summaries read setup +0.060 ns (133 MHz grade, functional mode,
-slow) and hold +0.008 ns (shift, fast), where the sign-off reads +0.061 and
-+0.005 ns.
+commented out, at the 20 ohms of the other cuts). On the layout of run 029 the
+views' timing summaries read setup +0.023 ns (133 MHz grade, functional mode,
+slow) and hold +0.007 ns (shift, fast), where the sign-off reads +0.023 and
++0.004 ns.
 
 The kit's extraction rules hold one nominal model. The slow and fast SPEF
 therefore scale its capacitance by 1.12 and 0.88 on their ``*C_UNIT`` line, as
@@ -118,14 +118,13 @@ summary gives:
   (``SIGNOFF_RUN``), which ``make views`` also keeps as
   ``kauri_trn_clock_tree.rpt``.
 
-In the hand-off run of release 1.5 (``make views`` in the clean clone of run
-026, at fda3ac3) every one of the twelve summaries, two grades by two modes by
+In the hand-off run of release 1.6 (``make views`` in the clean clone of run
+029, at 46fa1d0) every one of the twelve summaries, two grades by two modes by
 three corners, reports nothing missed. Functional mode at slow reads setup
-+0.680 ns at the 120 MHz grade (``irq``) and +0.060 ns at the 133 MHz grade
-(``u_core.u_correlator.stats_wsq[23]`` from ``stats_wsq[1]``), and hold
-+0.228 ns; at fast, hold +0.084 ns (``u_core.u_template_store.u_half_1.u_macro``
-data input from ``u_patch_capture.write_data[65]``), where the sign-off reads
-+0.061 ns of setup at 7.5 ns and +0.085 ns of hold on the same endpoints. The
++0.581 ns at the 120 MHz grade and +0.023 ns at the 133 MHz grade, both at
+``irq``, and hold +0.199 ns; at fast, hold +0.079 ns
+(``u_core.u_patch_capture.write_data[49]`` scan input from
+``u_pixel_rx.word_valid``). The sign-off reads +0.023 ns of setup at 7.5 ns. The
 IR report reads "ir report: 4 nets, nothing over its limit".
 
 The last line says how many items were missed, and a list of them comes before
@@ -177,8 +176,8 @@ The monitor is a black box from the mixed-signal team, with no layout of its
 own in the GDS. Its LEF abstract, Liberty at the three corners and behavioral
 model in ``views/`` were written from the team's figures. The table gives each
 figure, what the views hold for it and how the layout and timing hold to it.
-The report lines quoted are from run 026 (``make signoff`` in a clean clone of
-fda3ac3, with the project's own checks) and from the hand-off run on its layout
+The report lines quoted are from run 029 (``make signoff`` in a clean clone of
+46fa1d0, with the project's own checks) and from the hand-off run on its layout
 (``make views`` in the same clone), at the 120 MHz grade.
 
 .. list-table::
@@ -212,16 +211,16 @@ fda3ac3, with the project's own checks) and from the hand-off run on its layout
      - START and SEL, ``setup_rising`` 3.0 and ``hold_rising`` 1.0 against CLK
        at every corner
      - Timing summary, func, monitor inputs: library 3.000 and 1.000 ns,
-       26.48 ns setup slack at slow (SEL) and 32.57 ns hold slack at fast
+       27.09 ns setup slack at slow (SEL) and 32.58 ns hold slack at fast
        (START).
    * - 12-bit code and done valid 6.0 ns after the clock
      - CODE[11:0] and DONE, ``rising_edge`` arcs of 6.0 ns at every corner, with
        the output transitions of an ``sg13g2_buf_2``. The model's code is 12
        bits wide.
      - Timing summary, func, monitor outputs: clock to output 6.300 ns late
-       and 5.700 ns early (the 5% derates), 23.07 ns setup slack at slow into
-       the capture on the falling edge of mon_clk (DONE), 39.10 ns hold slack
-       at fast (CODE[10]).
+       and 5.700 ns early (the 5% derates), 22.12 ns setup slack at slow into
+       the capture on the falling edge of mon_clk (DONE), 39.09 ns hold slack
+       at fast (CODE[11]).
    * - AVDD and AVSS at 1.2 V
      - AVDD as power and AVSS as ground in both views. The Liberty maps AVDD
        to the corner's core voltage, 1.08, 1.2 and 1.32 V.
@@ -240,7 +239,7 @@ fda3ac3, with the project's own checks) and from the hand-off run on its layout
        it (``monitor_keepout``), and the floorplan places a blockage from the
        keep-out to the pad ring.
      - ``check_monitor_zone``: no cell within 25 um ("monitor zone check:
-       passed", 236,867 cells looked at). ``check_floorplan`` also fails a
+       passed", 237,083 cells looked at). ``check_floorplan`` also fails a
        cell in the keep-out.
    * - No core wire over it
      - In part. The LEF obstructs Metal1 and Metal3 to Metal5 whole, Metal2
@@ -249,7 +248,7 @@ fda3ac3, with the project's own checks) and from the hand-off run on its layout
      - The floorplan obstructs all seven metals over the monitor, leaving the
        top 2 um open on the signal layers for the pin ends.
        ``check_monitor_zone`` fails any wire over it but its own supplies and
-       its pin ends in that strip (1,118,116 wire segments looked at).
+       its pin ends in that strip (1,117,649 wire segments looked at).
 
 The abstract cannot carry the keep-out, the clock's frequency or the current,
 and it leaves TopMetal2 open. The keep-out and the routing blockage come from
@@ -284,16 +283,16 @@ same files for both.
      - ``kauri_trn_120_func.sdc``, ``kauri_trn_120_shift.sdc``
      - ``kauri_trn_133_func.sdc``, ``kauri_trn_133_shift.sdc``
    * - Setup at slow, func (sign-off)
-     - +0.680 ns at the ``irq`` port, +0.869 ns between registers (worst of
-       all modes and corners +0.421 ns)
-     - +0.061 ns
+     - +0.581 ns at the ``irq`` port, +0.861 ns between registers (worst of
+       all modes and corners +0.438 ns)
+     - +0.023 ns, at the ``irq`` port
    * - Hold, worst of both modes and three corners (sign-off)
-     - +0.005 ns
-     - +0.005 ns
+     - +0.004 ns
+     - +0.004 ns
    * - Power at the workload (sign-off, line buffer accesses counted)
-     - 103.61 mW
-     - 107.6 mW
-   * - Verdict of the sign-off (runs/026)
+     - 103.44 mW
+     - 107.41 mW
+   * - Verdict of the sign-off (runs/029)
      - SIGNOFF OPEN: the mutant bar alone (``tb/pending``)
      - SIGNOFF OPEN: the locked bench's monitor test at 7.5 ns, and the gate
        simulations, coverage and mutant runs that stop on it (``tb/pending``)
@@ -312,10 +311,10 @@ single-conversion tests pass at both periods.
 The monitor runs at 16.7 MHz in the faster grade, clk divided by 8 as before.
 Its setup (3.0 ns), hold (1.0 ns) and output (6.0 ns) figures are met at that
 clock: the timing summaries of the 133 MHz grade, functional mode, give
-"u_monitor/CLK runs on mon_clk, period 60.000 ns", 23.35 ns of setup slack at
-slow on its inputs (SEL) and 29.72 ns of hold (START), and 19.94 ns of setup
-slack at slow (DONE) and 35.77 ns of hold at fast (CODE[10]) behind its outputs
-(hand-off run of release 1.5, on the layout of run 026). A conversion
+"u_monitor/CLK runs on mon_clk, period 60.000 ns", 23.96 ns of setup slack at
+slow on its inputs (SEL) and 29.25 ns of hold at fast (START), and 18.99 ns of
+setup slack at slow (DONE) and 35.76 ns of hold at fast (CODE[11]) behind its
+outputs (hand-off run of release 1.6, on the layout of run 029). A conversion
 takes the same 112 core cycles, 840 ns in place of 933 ns. The monitor's
 figures state no limit on its clock rate: its Liberty gives CLK no period and
 no pulse width, and its figures give none.
@@ -394,15 +393,15 @@ Both modes' constraints give the board the same driver and load:
 
    * - Item
      - Constraint
-     - Measured (``scripts/port_figures.tcl`` on the views of run 026)
+     - Measured (``scripts/port_figures.tcl`` on the views of run 029)
    * - Every input
      - driven by an ``sg13g2_buf_4``
      - 0.41 to 0.53 ns transition at the pad pin at slow, 0.17 to 0.22 ns at
        fast (19 inputs)
    * - Every output
      - 5 pF
-     - the output pads take 2.36 to 3.34 ns from their core pin to their pad
-       pin at slow and 1.04 to 1.51 ns at fast into it, with 2.03 to 2.08 ns
+     - the output pads take 3.41 to 3.76 ns from their core pin to their pad
+       pin at slow and 1.18 to 1.56 ns at fast into it, with 2.02 to 2.08 ns
        and 0.94 to 0.98 ns transitions (13 outputs)
 
 ``VIEW_CORNER=slow SPEF_FILE=build/kauri_trn/views/kauri_trn_slow_1p08V_125C.spef
@@ -430,7 +429,7 @@ after those of res_clk, and the constraints time the port from those edges
 with both clocks propagated. The timing summaries of functional mode measure
 the real edges on the routed layout, from the timer's propagated arrivals.
 
-.. list-table:: Rising edges after the rising edge of res_clk (ns, earliest and latest arrivals; timing summaries of the 120 MHz grade, functional mode, on the layout of run 026)
+.. list-table:: Rising edges after the rising edge of res_clk (ns, earliest and latest arrivals; timing summaries of the 120 MHz grade, functional mode, on the layout of run 029)
    :header-rows: 1
 
    * - Where
@@ -439,26 +438,26 @@ the real edges on the routed layout, from the timer's propagated arrivals.
      - Fast
    * - res_phase_clk and res_clk where they are made (sampler mux against
        divider output)
-     - 4.73, 4.79
-     - 4.52, 4.55
-     - 4.39, 4.42
+     - 4.94, 5.02
+     - 4.66, 4.71
+     - 4.49, 4.53
    * - res_phase_clk at the port registers against res_clk at the pad pin of
        ``u_pad_res_clk``
-     - 1.54, 1.24
-     - 2.48, 2.29
-     - 2.96, 2.83
+     - 1.38, 1.09
+     - 2.55, 2.37
+     - 3.03, 2.91
    * - result data at the result pads against res_clk at its pad pin
-     - 4.15, 5.34
-     - 4.12, 4.91
-     - 4.10, 4.67
+     - 4.94, 5.58
+     - 4.50, 5.07
+     - 4.30, 4.78
 
-Where the two clocks are made, res_phase_clk comes 0.2 to 0.6 ns later than a
+Where the two clocks are made, res_phase_clk comes 0.3 to 0.9 ns later than a
 quarter period. The falling clk edge crosses the clk pad slower than the rising
 one, and the sampling flop and the test mux add their own delay. At its pad
-pin, res_clk has already passed its output pad into 5 pF (3.5 to 3.9 ns after
+pin, res_clk has already passed its output pad into 5 pF (3.8 to 4.3 ns after
 its divider at slow), while res_phase_clk is measured at the registers, before
-the data's own pads. That is why it appears only 1.2 to 3.0 ns after res_clk
-there. The receiver sees the third row. The data changes 4.1 to 5.3 ns after
+the data's own pads. That is why it appears only 1.1 to 3.0 ns after res_clk
+there. The receiver sees the third row. The data changes 4.3 to 5.6 ns after
 res_clk rises at the pins, where the interface gives a quarter period, 4.17 ns.
 That is well inside the receiver's window, which the port budgets give as no
 change before 1.5 ns after the edge and valid 7.0 ns before the next one.
@@ -474,9 +473,9 @@ from a sample two edges old. The first transaction may therefore start
 of the release, with ``spi_cs_n`` high until then. That leaves the insertion
 delay of the clk tree and the chip select's own input delay inside the third
 cycle. The figure taken is that of the whole tree, not of the synchronizer's
-own flops: every clk register is 1.60 to 2.47 ns from the clk pad at slow
-(the clock-tree check on the extracted wires of run 026), so the synchronizer
-samples no later than 2.47 ns after the pad's edge. A rise of ``rst_n``
+own flops: every clk register is 1.66 to 2.52 ns from the clk pad at slow
+(the clock-tree check on the extracted wires of run 029), so the synchronizer
+samples no later than 2.52 ns after the pad's edge. A rise of ``rst_n``
 within a setup time of a clk edge, which the synchronizer may take one edge
 later, moves the arming by no more than that setup time. A transaction whose chip select falls earlier is
 taken whole or ignored whole: if the arming finds it under way, the SPI logic
@@ -578,8 +577,8 @@ level.
 Chain k enters on ``pix_data[k]`` and leaves on ``res_data[k]`` through the scan
 output mux of ``result_tx``. The placement stage stitches the eight chains by
 location and writes the chain list, ``scan_chains.txt``, beside the placed
-netlist. The chains of the release 1.5 layout hold all 8,233 flops, the 94
-spare flops among them (run 026):
+netlist. The chains of the release 1.6 layout hold all 8,233 flops, the 94
+spare flops among them (run 029):
 
 .. list-table::
    :header-rows: 1
@@ -623,8 +622,8 @@ spare flops among them (run 026):
    * - 5
      - 1,029
      - 5
+     - 6
      - 5
-     - 4
      - 1,028
    * - 6
      - 1,029
@@ -635,8 +634,8 @@ spare flops among them (run 026):
    * - 7
      - 1,029
      - 5
+     - 4
      - 3
-     - 2
      - 1,028
 
 Each chain begins with its falling-edge flops (the monitor controller,
@@ -761,7 +760,7 @@ unknown, so the run on the netlist is the one to trust.
 Results
 ~~~~~~~
 
-On the routed netlist of run 026 (``6_final.v``) every chain passes, with the
+On the routed netlist of run 029 (``6_final.v``) every chain passes, with the
 measured latency equal to the expected one in all eight.
 
 .. list-table::
@@ -790,7 +789,7 @@ The self-test fails chain 3 alone, with every output bit right but flops 500
 and 501 holding each other's bits, and chain 2 alone, with no latency found and
 every output bit unknown.
 
-The reset check passes on the RTL and on the routed netlist of run 026. Before
+The reset check passes on the RTL and on the routed netlist of run 029. Before
 ``rst_n`` falls every output but ``spi_miso`` is unknown (``spi_miso`` is held
 by the SPI reset while ``spi_cs_n`` is high), and from 1 ns after it falls none
 is. ``ID`` reads 0x4B54_0C02. Without the ``res_valid`` reset the check fails

@@ -596,8 +596,8 @@ judged against the power breakdown of release 1.0):
 The monitor interface is on a divided clock: the mon_clk divider's
 clock-to-output, the test clock mux and mon_clk's own tree add about 2.1 ns
 after the divider's clock, so the divider's flops hang early on the tree. On the
-routed layout its falling edge reaches the interface registers 3.09 to 3.10 ns
-after the pad at slow (the clock-tree check on the extracted wires of run 026).
+routed layout its falling edge reaches the interface registers 3.15 ns
+after the pad at slow (the clock-tree check on the extracted wires of run 029).
 
 The irq register drives the irq pad, which takes 3.57 ns into the board's 5 pF
 at slow, against a budget of 70% of the period. It takes its clock from the
@@ -727,19 +727,18 @@ The core is cut into 10 x 8 tiles of 245.5 x 255.6 um, the division nearest a
 macros, their halos and the monitor keep-out, takes a group at the free place
 nearest that centre. Two more groups stand at the centre of the register file's
 and the SPI slave's cells after global placement, where the release 1.3 change
-fell. On the layout of run 026 this gives 47 groups and 1,128 cells of
+fell. On the layout of run 029 this gives 47 groups and 1,128 cells of
 15,350 um2 (0.3% of the core), each group 29.3 x 11.3 um: 45 tiles of the 80,
-three to ten in each tile row, with the two unit groups 1.7 and 1.9 um from
+three to ten in each tile row, with the two unit groups 9.8 and 9.5 um from
 their units' centres.
 
 The spare flops take clk ahead of the tree, as the ungated registers do, so the
 tree builder puts them on a leaf buffer of the ungated clk tree and never behind
 a clock gate, whose copy would clock them only under another unit's enable. In
-run 026 the 94 flops sit on 49 such leaves, with a clock slew of at most
-136.7 ps at slow on the sign-off's extracted wires against the 150 ps limit.
+run 029 the 94 flops sit on 48 such leaves, with a clock slew of at most
+137.9 ps at slow on the sign-off's extracted wires against the 150 ps limit.
 They join the scan chains like any other rising-edge flop on clk, so the chip
-stays full scan and no lockup latch is added (14 in run 026, as without
-spares). The sign-off's
+stays full scan and adds no lockup latch of its own (16 in run 029). The sign-off's
 structure, equiv and rtl checks pass with the spares in and need no listed
 case, since the open outputs have no net.
 
@@ -794,11 +793,11 @@ Each of the four VDD pads on these sides carries about a sixth of the core's
 one connection with cuts would add only 0.16 mV. The static drop analysis feeds
 each of these pads at the ends of its straps inside the pad, so its figures
 carry the connections; a pad that the ring reaches directly is fed on the ring
-beside it (``scripts/power_sources.py``). On the layout of run 026 the drop is
-3.14 mV on VDD and 2.93 mV on VSS fed so, against 3.17 and 2.94 mV fed where
-each connection meets the ring (run 027): the two feed points of a pad's
-straps spread its current over the ring, which outweighs the straps'
-resistance.
+beside it (``scripts/power_sources.py``). On the layout of run 029 the drop is
+2.77 mV on VDD and 2.79 mV on VSS fed so. On release 1.5's layout the same
+feed read 3.14 and 2.93 mV, against 3.17 and 2.94 mV fed where each connection
+meets the ring (run 027): the two feed points of a pad's straps spread its
+current over the ring, which outweighs the straps' resistance.
 
 The monitor's AVDD and AVSS stay off the core grid. They are sized by
 resistance: 24 mV at 3 mA allows 8 ohm for both rails, so each rail gets at
@@ -823,7 +822,7 @@ bar across its middle, which passes the square by 0.8 um on either side against
 the 0.18 um of GFil.j, and a square without room for its bar is drawn alone. A
 bar therefore never ends on or inside a square. The fill script prints each
 layer's density before and after fill, globally and in the 800 um windows of
-the kit's density rules. On the layout of run 026 it gives:
+the kit's density rules. On the layout of run 029 it gives:
 
 .. list-table::
    :header-rows: 1
@@ -833,7 +832,7 @@ the kit's density rules. On the layout of run 026 it gives:
      - Lowest window
      - Rule
    * - Activ
-     - 41.76%
+     - 41.75%
      - 37.75%
      - 35 to 55% global, 25 to 65% a window
    * - GatPoly
@@ -983,7 +982,7 @@ monitor, 2.66 mm2 in all, give 53% on a core of about 2,455 x 2,046 um. The core
 is 2,455.2 x 2,044.98 um (aspect 1.20) inside a die of 3,166 x 2,756 um
 (8.73 mm2). The clock tree rebuild (runs/008) added gate copies and balance
 cells, and the final layout read 54.0%, within the one point that the floorplan
-check allows; the layout of release 1.5 reads 53.0% (runs/026). From here an RTL change needs a reason from a report,
+check allows; the layout of release 1.6 reads 53.0% (runs/029). From here an RTL change needs a reason from a report,
 a review or a failing test.
 
 One change was made after freeze. The sign-off's crossing report listed the two
