@@ -62,18 +62,20 @@ The kit's decks on a window of the four analog pads and the monitor's straps
    * - Pad.fR (bond pad against its I/O cell, which the sign-off notes)
      - 64
      - 64
-   * - Others, all in cells that the clip cut or at the window's edge
+   * - Others: in cells that the clip cut, at the window's edge, or Pad.d1R
+       (6), which needs the chip's edge that the window lacks; none of them is
+       in the whole-GDS runs below
      - identical
      - identical
 
-The main deck on the whole GDS (``--no_density --disable_extra_rules --mp=6``,
-72 minutes) finds only the 851 Pad.fR markers that the sign-off notes and 6,656
-``metal1_pin_Offgrid`` markers, all on pin shapes that the kit's 1P SRAM cells
-draw at 1 nm (``RM_IHPSG13_1P_BLDRV``), on the release 1.5 layout and on this
-one alike; on release 1.5's it also finds the 192 V2.b markers. The extra
-rules on the whole release 1.5 GDS (deep mode, 2 hours) gave no V2.b1 marker
-where the window gave 303, so the window run is the one that counts for them;
-the extra rules were not run on this layout's whole GDS.
+On this layout's whole GDS the main deck (``--no_density
+--disable_extra_rules --mp=6``, 72 minutes) finds only the 851 Pad.fR markers
+that the sign-off notes and 6,656 ``metal1_pin_Offgrid`` markers, all on pin
+shapes that the kit's 1P SRAM cells draw at 1 nm (``RM_IHPSG13_1P_BLDRV``). On
+release 1.5's whole GDS the main deck and the extra rules (``--no_density
+--mp=6``, 2 hours) find the same and the 192 V2.b markers, but no V2.b1 marker
+where the window gave 303, so the window run is the one that counts for V2.b1.
+The extra rules were not run on this layout's whole GDS.
 
 The ECO's cell places
 ---------------------
